@@ -1,0 +1,33 @@
+# Flow-table shard partition: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# Planned size: twice the 22,000-instance estimate of one shard
+cells = 44000
+
+# The shard's share of the 2% static IR-drop budget per rail
+[limits]
+ir_drop_pct = 0.5
+
+# Shards route and strap on M1 to M6 only
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Each SRAM macro at full access rate, for power and IR
+[power]
+macro_mw.fakeram7_128x64 = 3.0
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.060]
+
+# Core clock, 1.1 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
