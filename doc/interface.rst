@@ -149,7 +149,7 @@ Address    Register        Reset        Description
 0x01       ``CONTROL``     0            Bit 0: host reads enabled. Other bits are ignored and read as 0
 =========  ==============  ===========  ==============================================================
 
-The epoch counter starts at 0 when the core reset ends and restarts when ``EPOCH`` is written. A sweep of all 256 bucket indices begins in every shard each time the counter reaches ``EPOCH``.
+The epoch counter starts at 0 when the core reset ends and restarts when ``EPOCH`` is written. A sweep of all 256 bucket indices begins in every shard each time the counter reaches ``EPOCH``. A shard whose previous sweep has not finished then (possible only under sustained contention) finishes it and skips the new one.
 
 Set host reads enabled only when the host has answered or discarded every read issued before the last core reset (see Resets).
 

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan of the flow engine was reviewed against the requirements before design work began, and again after the host protocol and the aging sweep were changed. Each row below is a fault that the review showed with a concrete case, together with the fix now in the Flow engine specification and the test or run that covers it. Bench runs are named as the testbench names them, and the message and pipeline models are the two protocol models run by ``make model``.
+
+The review recomputed these budgets and found no fault in them: the shard area at 52%, the die and spine sizes, the pin counts on each edge, the registered partition ports, the longest repeated spine wires, the SRAM read cycle, the core clock trunk, the 37 scan chains and the planned instance count. The shard's 0.5% share of the IR drop was found tight over the macros, which is why its straps are denser there.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The macro samples its address at the edge after the shard input register, and its data is valid about 240 ps into the next cycle. A lookup therefore reaches the read register in cycle 6, not 5, and the planned count gives 10 cycles, or 11 with an address register in the channel.
+     - high
+     - The macro's input register counts as cycle 5, only the shard input register drives the macro address, and the return register on the spine is removed (shard output pin to result port about 336 ps against the 600 ps output budget). The latency is 9.
+     - ``workload`` run, figure ``lookup_latency_cycles`` (9, goal at most 10). Placed and signed-off timing of ``flow_engine`` from the ``rsp_*`` pins of ``u_shard0`` to ``u_shard7`` to the result port registers.
+   * - R2
+     - Inserts A and B for one bucket with one free slot are admitted a cycle apart. B reads before A writes, takes the same free slot and overwrites A, which was acknowledged and never demoted. A promotion of F followed by an insert of F leaves two copies of F the same way.
+     - high
+     - No RMW is admitted to a shard in the cycle after another RMW to it, so each decision takes the earlier write from a register. A lookup in that cycle re-matches the forwarded bucket.
+     - Pipeline model. ``bucket`` run (back-to-back inserts, deletes and promotions on one bucket).
+   * - R3
+     - A lookup of F is admitted, then an insert of F with backend B2. The miss allocates its tracker entry after the insert was compared, so the entry stays clean and the host's older B1 replaces B2. A response that passed its stale test while waiting for admission overwrites an insert admitted meanwhile.
+     - high
+     - A promotion writes only if the fingerprint is absent. The entry lives until its promotion is admitted and is tested for staleness there. Inserts and deletes are compared at admission, and a miss is also checked against the inserts and deletes of the same hash admitted since the lookup.
+     - Message model. ``tracker`` run, one directed case for each race order.
+   * - R4
+     - With ``dma_out_ready`` low, victim reservations count only victims while host reads fill the same 16 FIFO entries, so a reserved victim finds the FIFO full and is lost. With a separate victim queue instead, a read of F overtakes the demotion of F and promotes an older copy.
+     - high
+     - One outbound queue of 32 entries in arrival order, with 16 victim slots held by reservation and 16 read slots bounded by the tracker, feeding the crossing one entry per cycle. At most one record and one read join it per cycle.
+     - Message model (order, deadlock). ``dmastall`` run (``dma_out_ready`` held low while inserts evict and lookups miss).
+   * - R5
+     - A host reset frees the tracker while the read generation, advanced only at a core reset, stays the same. A late response to a read from before the reset matches a new read with the same tag and promotes the wrong backend. A 4-bit generation also wraps within one slow host read.
+     - high
+     - An 8-bit generation that advances at a reset of one domain alone and is cleared only when both resets are asserted together.
+     - ``corereset`` and ``hostreset`` runs with reads in flight and late responses. Four-state reset simulation (no unknown read tag).
+   * - R6
+     - The outbound crossing holds the demotions of eight flows when ``host_rst_n`` falls. The reset handshake clears both halves of the FIFO, and those flows are then neither on chip nor in host memory.
+     - medium
+     - Each record stays in the core-side queue until the host side reports it accepted, and records not yet accepted are sent again after the host reset.
+     - ``hostreset`` run in mid-traffic, which checks that each evicted flow reaches ``dma_out``.
+   * - R7
+     - With an epoch stamp kept modulo 8, an entry written 8 epochs ago reads as age 0, and eviction keeps the oldest entry. Flows live far longer than 8 epochs, so this is the normal case.
+     - medium
+     - A saturating 3-bit age, advanced once per epoch by an aging sweep, with ``EPOCH`` at least 65,536 cycles. Eviction takes the largest age, then the first candidate in order.
+     - ``epochs`` run (evictions across several epochs, checked against the reference model).
+   * - R8
+     - Each RMW takes a shard cycle worth 0.234 lookups. When every lookup misses, promotions arrive at the host link's 0.455 per core cycle and the rate falls to 1.77.
+     - medium
+     - At most one promotion every 4 core cycles, which keeps the rate at about 1.81.
+     - ``workload`` and ``allmiss`` runs, figure ``lookups_per_kcycle`` (goal at least 1,800).
+   * - R9
+     - With the arbiter beside each shard, ``ing*_ready`` runs from the hash register 430 um to the far shard, through arbitration and back to the west pins, about 646 ps with derates against the 472 ps (909 - 410 - 27) that the output budget leaves.
+     - medium
+     - All grants, the pipe stalls and the victim-slot reservation are computed at the west end, and the register beside each shard only captures the granted request (estimates 268 ps for ready and 483 ps for the far grant).
+     - Placed and signed-off timing of ``flow_engine`` on the paths to ``ing0_ready`` and ``ing1_ready`` and from the arbiter to the request registers beside ``u_shard0`` to ``u_shard7``.
+   * - R10
+     - A first synthesis of 25,500 instances at 4 sub-tables, nearer 22,000 at 3, would have cut the table to 12,288 flows and 48 macros although every limit holds at 4.
+     - medium
+     - ``SUBTABLES`` stays at 4 unless the shard at 4 breaks a limit.
+     - The first synthesis count and the decision, in the run record of the first synthesis.
+
+Review of the host protocol and aging
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - An entry holds only its fingerprint, so an evicted flow can't be sent with its full hash. The host can't file the demotion where a later read of the flow looks, and the tracker can't match the eviction against reads in flight.
+     - high
+     - A demotion carries shard, sub-table, index, fingerprint and backend. The host files it under those and answers a read by searching the four candidate locations. The tracker matches a demotion by shard, index in the evicting sub-table and fingerprint.
+     - Message model (ownership). ``tracker`` run (eviction while a read is in flight) and ``dmastall`` run.
+   * - R12
+     - A lookup of a flow that the host doesn't hold starts a read that is never answered. Its tracker entry stays waiting, and after 16 such misses no host read can start.
+     - high
+     - Each host read gets one response with a found bit, and found = 0 frees the entry.
+     - Message model (deadlock). ``tracker`` run (found = 0) and ``allmiss`` run.
+   * - R13
+     - F is demoted, promoted and then deleted on chip. The host still holds F, so the next miss of F reads it back and the deleted flow returns.
+     - high
+     - Each delete sends a delete record with the flow's hash, found or not, and the host removes the flow from all four locations. The record goes ahead of any later read in the outbound queue.
+     - Message model (order). ``tracker`` run (delete while a read is in flight, delete then lookup).
+   * - R14
+     - A response waits at the head of the inbound FIFO for a victim slot to promote. The slots wait for the host to accept records on ``dma_out``, and a host that serves both directions in order waits for its response to be taken. Both DMA directions stop.
+     - high
+     - A response is written into its tracker entry when it crosses into the core domain, so the inbound FIFO always drains. The promotion then waits in the tracker.
+     - Message model (deadlock). ``dmastall`` run (responses taken while ``dma_out_ready`` is low).
+   * - R15
+     - After a reset of both domains the generation is 0 again. A response to a read from before the reset carries a tag that matches a new read, and installs a wrong backend.
+     - medium
+     - The host-read enable in ``CONTROL`` resets to 0, and a response without a waiting entry of the current generation is dropped. You enable host reads only after the host has answered or discarded every earlier read (Flow engine interface, "Resets").
+     - Message model (resets of both domains). ``corereset`` and ``hostreset`` runs (late responses dropped, result status checked after each reset).
+   * - R16
+     - A shard that runs its own aging sweep in cycles it sees as idle can't see the top's busy schedule. Its write lands in the macro cycle of a request that the top has already admitted, or it reads a bucket one cycle after an insert and writes the old contents back.
+     - high
+     - The top schedules the sweep as ``REQ_AGE`` operations on the request port, under the same rules as other RMWs, and the shard has no epoch input.
+     - Pipeline model (aging among the RMW operations). ``epochs`` run.
