@@ -4,8 +4,8 @@ package flow_h3_pkg;
   localparam int KEY_BITS = 104;
   localparam int HASH_BITS = 51;
 
-  // key mask of each hash bit, bit 0 last
-  localparam logic [HASH_BITS-1:0][KEY_BITS-1:0] H3_MASK = {
+  // key masks, hash bit 0 in the lowest bits
+  localparam logic [HASH_BITS*KEY_BITS-1:0] H3_MASKS = {
     104'h3aae78a0fb9f8d55ec53cd634e,
     104'h97af195980d9ea7f16ac6613bb,
     104'hee5781919ce953df8233d2a500,
@@ -58,5 +58,10 @@ package flow_h3_pkg;
     104'h28421dfa023ce4927f6a9f014d,
     104'h03d567e00eaf99babb95d62581
   };
+
+  // key mask of one hash bit
+  function automatic logic [KEY_BITS-1:0] h3_mask(input int bit_index);
+    h3_mask = H3_MASKS[bit_index*KEY_BITS +: KEY_BITS];
+  endfunction
 
 endpackage
