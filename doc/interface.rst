@@ -190,7 +190,7 @@ Demotion      2              ``[62:12]`` hash with only the shard, the evicting 
 Delete        3              ``[62:12]`` hash of the deleted flow
 ============  =============  =================================================================================
 
-The read tag is ``{generation[7:0], tracker index[3:0]}``. A demotion cannot give the flow's full hash, since an entry holds only its fingerprint. The host files it under (shard, sub-table, index, fingerprint), and answers a read by searching the four locations (shard, s, index of s, fingerprint) for s from 0 to 3. Apply records in the order they arrive. A delete record removes the flow from all four locations.
+The read tag is ``{generation[7:0], tracker index[3:0]}``. A demotion cannot give the flow's full hash, since an entry holds only its fingerprint. The host files it under (shard, sub-table, index, fingerprint), replacing any copy at that location, and answers a read by searching the four locations (shard, s, index of s, fingerprint) for s from 0 to 3. A flow demoted twice from different sub-tables leaves two copies, so the host must answer with the copy that it filed last, not with the first location that holds one. The host keeps its copies when it answers, because a response can be dropped by a reset. Apply records in the order they arrive. A delete record removes the flow from all four locations.
 
 Demotions and delete records enter one outbound queue in admission order of the operations that caused them. Read requests join the same queue when the lookup's result is formed, and a demotion or delete record goes ahead of a read that joins in the same cycle.
 

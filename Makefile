@@ -1,0 +1,19 @@
+# Flow engine build
+SHELL := /bin/bash
+export ROOT := $(CURDIR)
+export BUILD := $(CURDIR)/build
+
+.PHONY: all kit model ci signoff views clean-signoff
+
+all: views
+
+include flow/flow.mk
+include flow/engine.mk
+
+# protocol models, outside CI
+model:
+	bash scripts/run_models.sh
+
+# continuous integration
+ci:
+	bash scripts/ci.sh
