@@ -17,3 +17,7 @@ model:
 # continuous integration
 ci:
 	bash scripts/ci.sh
+
+# shard through global placement, as CI takes it
+.PHONY: place-shard-global
+place-shard-global: $(SHARD_DIR)/5_place.odb
