@@ -8,15 +8,15 @@ The top was floorplanned with eight shard abstracts taken from the shard's place
 
 The die is 416.7 x 208.2 um (2:1) with 11.83 um channels and a 35.9 um spine. The south row is placed R0 and the north row MX, so all shard pins face the spine. 7,324 top flops were swapped to scan flops on four core chains of 1,751 to 1,752 flops and a host chain of 319.
 
-===========================================================  ==========
-Path                                                         Slack (ps)
-===========================================================  ==========
+============================================================  ============
+Path                                                          Slack (ps)
+============================================================  ============
 ``u_host.u_tracker.stale[3]`` to ``u_result1.res_status[0]``  -28.5
 ``u_shard0/rsp_hit`` to ``u_result1.res_status[0]``           +29.4
 ``ing1_ready`` (design review R9)                             +241
 Result register to result port                                +275
 Request register to shard pins                                +628 or more
-===========================================================  ==========
+============================================================  ============
 
 The worst path runs from the tracker's stale bits through the read allocation into the result status, all in the cycle in which the miss arrives from the shard. WNS is -28.5 ps and TNS -29.0 ps over 4 endpoints, inside the 45 ps allowed at this stage. The shard-output-to-result-port path (design review R1) meets with 29 ps.
 

@@ -3,12 +3,27 @@ Trial synthesis
 
 Both levels were synthesized at full size through the stock flow's Yosys step (CORNER WC, LVT then RVT then SLVT, no adder map, DFFHQx4 barred so that every flop has a scan twin), commit 6c646fa.
 
-==========  ==============  ===========  =====  ===========  ===========================
-Level       Cells           Area (um2)   Flops  Clock gates  Limit (``cells``, 1.5x)
-==========  ==============  ===========  =====  ===========  ===========================
-flow_shard  6,495 (8 SRAM)  3,624        1,411  10           44,000 (66,000)
-flow_engine 29,029 (8 shard boxes)  4,612 of own cells  7,324  87  32,000 (48,000)
-==========  ==============  ===========  =====  ===========  ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Area (um2)
+     - Flops
+     - Clock gates
+     - ``cells`` setting (synthesis may hold 1.5 times)
+   * - flow_shard
+     - 6,495 (8 SRAM macros)
+     - 3,624
+     - 1,411
+     - 10
+     - 44,000
+   * - flow_engine
+     - 29,029 (8 shard black boxes)
+     - 4,612 (own cells)
+     - 7,324
+     - 87
+     - 32,000
 
 The shard area includes the eight macros (2,889 um2), so its own cells take about 735 um2 before scan, taps and buffers. The plan estimated 22,000 instances and 2,400 um2 for a shard. The difference is mostly in the plan's allowance for the compare and forwarding logic, which needs about 1,400 flops and 5,000 gates.
 
