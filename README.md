@@ -1,0 +1,51 @@
+# Kumano-FT flow-table lookup engine
+
+The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chip SRAM and leaves cold ones in a host-memory table. Two ingress pipes each offer one 104-bit five-tuple key per cycle. The top (`flow_engine`) hashes each key once and sends it to one of eight identical hardened shard partitions (`flow_shard`), each a 4-way d-left table on eight 128x64 SRAM macros, 64 macros and 16,384 flows in all. Misses are read from the host, and evicted flows are written back to it, over a 128-bit DMA interface in its own 500 MHz clock domain. The block is built for ASAP7 at 1.1 GHz.
+
+![Placed top, eight shard abstracts around the spine](doc/engine-placed.png)
+
+The design is **not signed off**. Both levels are synthesized and placed; the clock trees, routing, GDS and a full sign-off run are the next work, and every open item is listed in `signoff/pending` and `tb/pending`.
+
+## Targets
+
+Figures name the run in `runs/` and its commit. Figures of the top rest on the shard's abstract and are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit 64e0a96 |
+| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit 64e0a96 |
+| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +133.8 ps placed, ideal clocks | shard-place-1, 6c646fa |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | -28.5 ps placed, ideal clocks (estimate) | engine-place-1, a56e3e1 |
+| Host clock 2 ns | setup slack at least 0 | not measured separately | |
+| Hold at SS and FF | slack at least 0 | not measured with clock trees | |
+| Core insertion delay | at most 595 ps, skew 100 ps | no clock tree yet | |
+| Host insertion delay | at most 350 ps | no clock tree yet | |
+| SLVT share | at most 35% of instances | shard 10.9% | shard-place-1 |
+| Shard utilization | 52% | 53.0% | shard-place-1 |
+| Channels between shards | at most 12 um | 11.83 um | engine-place-1 |
+| Layers | shard M1 to M6, top M1 to M7 | set in the flow; not routed yet | |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.43% (own estimate) | shard-place-1 |
+| No 256x64 macro | none anywhere | none in the trimmed kit | `make kit` |
+| Shard size | 44,000 cells | 6,495 | trial-synthesis |
+| Top size | 32,000 cells | 29,029 with 8 shard boxes | trial-synthesis |
+
+## Using the repository
+
+The tools are those of the `chip` machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the sign-off command `signoff`, which is the project's sign-off. The protocol models need `rumur` (Debian package).
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: kit, bench, coverage and mutants of both levels, the shard through global placement, the early sign-off of both levels, and the floorplan and scan check |
+| `make kit` | writes the trimmed ASAP7 platform under `build/kit/asap7` and proves that no 256x64 macro is reachable |
+| `make place-shard`, `make place-engine` | synthesis, floorplan, power grid, scan and placement of each level |
+| `make model` | the two Murphi models (outside CI, about four minutes) |
+
+`build/` holds every generated file. Make it a link to a folder outside the checkout if you like; a clean checkout starts from an empty one.
+
+## Documents
+
+- `doc/interface.rst`: the ports, formats, operations, ordering and resets, enough to verify from.
+- `doc/spec.rst`: the design, pipeline, floorplan, clock, power and test plans.
+- `doc/design_review.rst`: the review findings with their fixes and covering runs.
+- `doc/models.rst`: what the protocol models check and leave out.
+- `runs/`: one record for each run that decided something.
