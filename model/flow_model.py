@@ -157,9 +157,8 @@ class Engine:
     """Transaction-level engine: operations are applied in admission order"""
 
     def __init__(self):
-        self.generation = 0
-        self.clear_core()
         self.host_up = True
+        self.reset_both()
 
     # Resets
 
@@ -183,7 +182,7 @@ class Engine:
         self.clear_core()
         self.generation = 0
 
-    # Table helpers
+    # Table functions
 
     def candidates(self, flow_hash):
         shard = shard_of(flow_hash)

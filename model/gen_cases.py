@@ -641,9 +641,30 @@ def case_resets(writer):
     writer.drain()
 
 
+def check_aging(writer):
+    # ages saturate at 7, and the oldest candidate goes first once ages differ
+    engine = copy.deepcopy(writer.engine)
+    engine.reset_both()
+    shard, indices = 4, [1, 2, 3, 4]
+    flows = [writer.flow(shard, indices) for _ in range(9)]
+    engine.admit(0, fm.INSERT, flows[0], 1)
+    for _ in range(9):
+        engine.sweep()
+    for flow in flows[1:8]:
+        engine.admit(0, fm.INSERT, flow, 1)
+    if fm.entry_age(engine.table[shard][0][indices[0]][0]) != fm.AGE_MAX:
+        raise RuntimeError("age does not saturate")
+    engine.sweep()
+    engine.admit(0, fm.INSERT, flows[8], 1)
+    record = engine.take_records()[0]
+    if fm.fp_of(fm.record_hash(record)) != fm.fp_of(fm.hash_key(flows[0])):
+        raise RuntimeError("eviction did not take the oldest entry")
+
+
 def main():
     root = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else ".")
     writer = CaseWriter(SEED)
+    check_aging(CaseWriter(SEED + 1))
     case_basic(writer)
     case_placement(writer)
     case_bursts(writer)

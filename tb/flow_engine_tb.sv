@@ -27,7 +27,7 @@ module flow_engine_tb;
     #(clk_high_ns) clk = 1'b0;
   end
 
-  // host_clk starts a third of a period later, so its edges seldom meet those of clk
+  // host_clk rises first at 0.7 ns, so that its edges seldom meet those of clk
   always begin
     #0.7 host_clk = 1'b1;
     #0.3 host_clk = 1'b0;
@@ -226,7 +226,7 @@ module flow_engine_tb;
     return key;
   endfunction
 
-  // Next generated request for a pipe; 0 when the pipe stays idle
+  // Next generated request for a pipe, or 0 to leave the pipe idle
   function automatic bit generate_request(int pipe, output request_t request);
     int total;
     int pick;
@@ -237,7 +237,7 @@ module flow_engine_tb;
     request = make_request(ING_LOOKUP, '0, '0);
     if ($urandom_range(99, 0) >= offer_percent) return 0;
 
-    // table fill: each flow of the universe inserted once
+    // insert each flow of the universe once
     if (fill_position >= 0) begin
       if (fill_position >= universe_key.size()) return 0;
       request = make_request(ING_INSERT, universe_key[fill_position], random_backend());
@@ -278,7 +278,7 @@ module flow_engine_tb;
       return 1;
     end
 
-    // everything nearby waits for a promotion: work on the promoted flow itself
+    // offer the promoted flow itself while its neighbours wait
     /*verilator unroll_disable*/
     for (int position = 0; position < u_scoreboard.reservation_count(); position++) begin
       /*verilator unroll_disable*/
@@ -379,7 +379,7 @@ module flow_engine_tb;
     if (log_dma && dma_out_valid && dma_out_ready) dma_log.push_back(dma_out_data);
   end
 
-  // Bench helpers
+  // Bench tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -401,7 +401,7 @@ module flow_engine_tb;
     $finish;
   endtask
 
-  // Offers a request on a pipe, no earlier than the given cycle; returns its tag
+  // Offers a request on a pipe no earlier than the given cycle and returns its tag
   task automatic send(int pipe, logic [1:0] op, key_t key, logic [BACKEND_BITS-1:0] backend, longint not_before,
                       output logic [TAG_BITS-1:0] tag);
     directed_t item;
@@ -492,6 +492,21 @@ module flow_engine_tb;
     wait_ready();
   endtask
 
+  // Resets both domains together, which restarts the read generation at 0
+  task automatic reset_joint(int hold);
+    $display("core and host reset for %0d cycles at cycle %0d", hold, cycle);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    host_rst_n <= 1'b0;
+    wait_cycles(hold);
+    host_rst_n <= 1'b1;
+    rst_n <= 1'b1;
+    core_release = cycle;
+    first_ready = '{-1, -1};
+    first_handshake = '{-1, -1};
+    wait_ready();
+  endtask
+
   task automatic reset_host(int hold);
     $display("host reset for %0d host cycles at cycle %0d", hold, cycle);
     @(posedge host_clk);
@@ -514,7 +529,6 @@ module flow_engine_tb;
     int pipes [$];
     logic [255:0] expects [$];
     logic [255:0] group [$];
-    int group_arrived;
     longint start;
     longint settle_until;
     record_t response;
@@ -524,23 +538,21 @@ module flow_engine_tb;
     bit first_checked;
 
     /*verilator unroll_disable*/
-    for (int position = 0; position < VECTOR_LINES; position++) vectors[position] = 'x;
+    // a line of kind 0 is never written, so it marks a missing file or a short one
+    /*verilator unroll_disable*/
+    for (int position = 0; position < VECTOR_LINES; position++) vectors[position] = '0;
     $readmemh(path, vectors);
-    if ($isunknown(vectors[0])) begin
-      report_error($sformatf("no vectors in %s", path));
-      return;
-    end
     u_host.answer_reads = 0;
     log_dma = 1;
     line = 0;
     steps = 0;
     while (line < VECTOR_LINES) begin
-      if ($isunknown(vectors[line][255:248])) begin
-        report_error($sformatf("vector line %0d unreadable", line));
-        return;
-      end
       kind = int'(vectors[line][255:248]);
       if (kind == 8'hFF) break;
+      if (kind == 0 || kind > 7) begin
+        report_error($sformatf("%s: line %0d of the vectors is missing or of unknown kind %0d", path, line, kind));
+        return;
+      end
 
       if (kind == 8'h05) begin
         name = "";
@@ -569,7 +581,6 @@ module flow_engine_tb;
       pipes.delete();
       expects.delete();
       group.delete();
-      group_arrived = 0;
       start = cycle + 2;
       first_checked = 0;
       while (int'(vectors[line][255:248]) == 8'h01) begin
@@ -664,7 +675,7 @@ module flow_engine_tb;
                                  record_text(word[127:0])));
       end
 
-      // quiet settle: nothing more may come out
+      // wait out the settle time, in which nothing more may come out
       if (int'(vectors[line][255:248]) == 8'h04) begin
         settle_until = cycle + longint'(vectors[line][31:0]);
         line++;
@@ -983,7 +994,6 @@ module flow_engine_tb;
     hash_t flow_hash;
     hash_t bases [4];
     logic [TAG_BITS-1:0] tags [$];
-    longint stall_start;
     longint pipe1_before;
     longint pipe0_before;
     int low_cycles;
@@ -1005,7 +1015,6 @@ module flow_engine_tb;
     $display("dma_out_ready held low while inserts evict and lookups miss");
     u_host.ready_low = 1;
     wait_cycles(20);
-    stall_start = cycle;
     /*verilator unroll_disable*/
     for (int number = 0; number < 40; number++) begin
       logic [TAG_BITS-1:0] tag;
@@ -1083,10 +1092,13 @@ module flow_engine_tb;
     traffic = '{1, 1};
 
     /*verilator unroll_disable*/
-    for (int round = 0; round < 2; round++) begin
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
       wait_cycles(2500);
-      $display("core reset in mid-traffic with %0d reads waiting", u_scoreboard.waiting_reads());
-      reset_core(round == 0 ? 6 : 24);
+      $display("%s in mid-traffic with %0d reads waiting", round == 2 ? "reset of both domains" : "core reset",
+               u_scoreboard.waiting_reads());
+      if (round == 2) reset_joint(10);
+      else reset_core(round == 0 ? 6 : 24);
       check(first_handshake[0] == first_ready[0] && first_handshake[1] == first_ready[1],
             $sformatf("first requests after the core reset not taken in the first ready cycle (%0d/%0d, %0d/%0d)",
                       first_handshake[0], first_ready[0], first_handshake[1], first_ready[1]));
@@ -1113,7 +1125,11 @@ module flow_engine_tb;
       u_host.found_allowed = 0;
       wait_cycles(600);
       u_host.answer_reads = 0;
-      if (round == 1) u_host.ready_low = 1;
+
+      // Round 0 takes records up to the reset, so that acceptances are still on their way back.
+      // Round 1 holds them back, so that the queue is full of unaccepted records.
+      if (round == 0) u_host.ready_percent = 100;
+      else u_host.ready_low = 1;
       wait_cycles(100);
       $display("host reset in mid-traffic with %0d reads waiting and %0d records expected",
                u_scoreboard.waiting_reads(), u_scoreboard.expected.size());
@@ -1132,6 +1148,7 @@ module flow_engine_tb;
         end
       join
       u_host.ready_low = 0;
+      u_host.ready_percent = 40;
       begin
         longint start;
         start = cycle;
@@ -1147,6 +1164,23 @@ module flow_engine_tb;
     end
     wait_cycles(2000);
     quiesce(8000);
+
+    $display("70 host resets, each followed by a read: the generation passes 64");
+    u_host.answer_mode = 2;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 70; round++) begin
+      logic hit;
+      logic [BACKEND_BITS-1:0] backend;
+      logic [1:0] status;
+      key_t key;
+      hash_t flow_hash;
+      reset_host(4);
+      wait_cycles(60);
+      key = fresh_key(flow_hash);
+      request_now(round % 2, ING_LOOKUP, key, '0, hit, backend, status);
+      check(status == STATUS_READ, $sformatf("no read after host reset %0d", round));
+    end
+    wait_idle(2000);
   endtask
 
   task automatic test_epochs();
@@ -1159,7 +1193,7 @@ module flow_engine_tb;
     reset_both();
     watchdog_cycles = 260000;
 
-    // both pipes write EPOCH in one cycle: pipe 1's value, raised to the minimum, remains
+    // write EPOCH from both pipes in one cycle, so that pipe 1's value remains, raised to the minimum
     send(0, ING_CONFIG, config_key(CFG_EPOCH, 32'd200000), '0, cycle + 2, tag0);
     send(1, ING_CONFIG, config_key(CFG_EPOCH, 32'd100), '0, cycle + 2, tag1);
     wait_result(0, tag0, hit, backend, status);

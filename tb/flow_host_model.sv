@@ -36,7 +36,6 @@ module flow_host_model
   logic [BACKEND_BITS-1:0] flows [logic [28:0]];
   read_t reads [$];
   record_t forced [$];
-  hash_t held [$];
   logic [11:0] tag_of [hash_t];
   longint host_cycle = 0;
   logic [11:0] last_read_tag = '0;
@@ -53,10 +52,6 @@ module flow_host_model
 
   function automatic logic [BACKEND_BITS-1:0] backend_of(hash_t flow_hash);
     return flow_hash[46:35] ^ flow_hash[14:3];
-  endfunction
-
-  function automatic void file_flow(hash_t flow_hash, int sub, logic [BACKEND_BITS-1:0] backend);
-    flows[location(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash))] = backend;
   endfunction
 
   // Four-location search, sub-table 0 first
@@ -102,15 +97,6 @@ module flow_host_model
     endcase
   endfunction
 
-  function automatic bit is_held(hash_t flow_hash);
-    foreach (held[position]) if (held[position] == flow_hash) return 1;
-    return 0;
-  endfunction
-
-  function automatic void release_flow(hash_t flow_hash);
-    for (int position = held.size() - 1; position >= 0; position--) if (held[position] == flow_hash) held.delete(position);
-  endfunction
-
   // Response to send now, if any
   function automatic bit next_response(output record_t response);
     logic [BACKEND_BITS-1:0] backend;
@@ -122,7 +108,7 @@ module flow_host_model
     end
     if (!answer_reads) return 0;
     foreach (reads[position]) begin
-      if (reads[position].due > host_cycle || is_held(reads[position].flow_hash)) continue;
+      if (reads[position].due > host_cycle) continue;
       found = answer(reads[position].flow_hash, backend);
       if (found && !found_allowed) continue;
       if (found && !flow_engine_tb.u_scoreboard.reserve(reads[position].flow_hash)) continue;

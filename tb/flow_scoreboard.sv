@@ -36,6 +36,7 @@ module flow_scoreboard
   localparam int CORE_FLUSH = 40;
   localparam int HISTORY = 64;
   localparam int REPLAY_WINDOW = 600;
+  localparam int ACCEPT_SEEN = 24;
 
   // A promotion is taken as admitted once no request has been offered for this long
   int promotion_window = 200;
@@ -104,8 +105,6 @@ module flow_scoreboard
   // Table and registers as the interface defines them
   logic [31:0] table_entry [SHARDS][SUBTABLES][256][SLOTS];
   logic control;
-  longint epoch_written;
-  logic [31:0] epoch_length;
   logic [7:0] generation;
   logic [7:0] generation_before;
   longint generation_changed;
@@ -134,7 +133,6 @@ module flow_scoreboard
   longint reads_started = 0;
   longint promotions_applied = 0;
   longint evictions_seen = 0;
-  int latency_last [2];
   int next_id = 1;
   longint last_rmw_result [SHARDS];
   longint last_read_formed = -1;
@@ -143,6 +141,9 @@ module flow_scoreboard
   longint records_repeated = 0;
   hash_t reset_hashes [$];
   hash_t tag_hash [logic [11:0]];
+  longint read_delivered [$];
+  bit offer_waiting = 0;
+  record_t offer_data;
 
   // Outputs are judged once both resets have been released the first time
   bit armed = 0;
@@ -159,7 +160,7 @@ module flow_scoreboard
   int host_low_edges = 0;
   int core_low_edges = 0;
 
-  // Table helpers
+  // Table functions
 
   function automatic void clear_table();
     for (int shard = 0; shard < SHARDS; shard++)
@@ -206,7 +207,7 @@ module flow_scoreboard
     end
   endfunction
 
-  // Writes a flow as an insert or promotion does; returns the demotion record, or 0
+  // Writes a flow as an insert or promotion does and returns the demotion record, or 0
   function automatic record_t place(hash_t flow_hash, logic [BACKEND_BITS-1:0] backend, bit commit = 1);
     int shard;
     int best_sub;
@@ -271,7 +272,7 @@ module flow_scoreboard
               table_entry[shard][sub][index][slot][2:0] += 3'd1;
   endfunction
 
-  // Tracker helpers
+  // Tracker functions
 
   function automatic int find_entry_id(int id);
     foreach (tracker[position]) if (tracker[position].id == id) return position;
@@ -334,7 +335,7 @@ module flow_scoreboard
     if (formed >= generation_changed && formed < generation_changed + HOST_RESET_SEEN) either = 1;
   endfunction
 
-  // Host side as the core side sees it: 0 down, 1 up, 2 either
+  // Host side as the core side sees it (0 down, 1 up, 2 either)
   function automatic int host_up_at(longint formed);
     if (formed < host_reset_at) return 1;
     if (formed < host_reset_at + HOST_RESET_SEEN) return 2;
@@ -421,11 +422,12 @@ module flow_scoreboard
     end
     host_state = host_up_at(formed);
 
-    // read requests not yet delivered bound those waiting in the outbound queue; after a host reset,
-    // delivered ones may be queued again to be sent once more
+    // A read holds its queue slot until the host's acceptance has come back through the crossing, so
+    // reads delivered shortly before count too. After a host reset, delivered ones may go again.
     queued = 0;
     foreach (expected[position]) if (expected[position].is_read && expected[position].joined < formed) queued++;
     foreach (arrivals[position]) if (arrivals[position].record[127:124] == DMA_READ) queued--;
+    foreach (read_delivered[position]) if (read_delivered[position] >= formed - ACCEPT_SEEN) queued++;
     if (formed <= host_reset_end + REPLAY_WINDOW)
       foreach (history[position]) if (history[position][127:124] == DMA_READ) queued++;
 
@@ -444,7 +446,7 @@ module flow_scoreboard
       report_error($sformatf("pipe %0d tag %02x lookup with status 2", item.pipe, item.request.tag));
     if (item.status != STATUS_READ) return;
 
-    // a read started: entries of the same flow had already left, a promotion at the latest now
+    // mark entries of the flow as gone, a pending promotion as admitted by now
     for (int position = tracker.size() - 1; position >= 0; position--) begin
       if (tracker[position].flow_hash != item.flow_hash) continue;
       if (tracker[position].state == RESPONDED) tracker[position].promoted_by = formed;
@@ -507,10 +509,6 @@ module flow_scoreboard
       if (batch[number].request.op != ING_CONFIG) continue;
       expect_result(batch[number], 1'b0, '0, STATUS_NONE, "configuration write");
       if (batch[number].request.key[7:0] == CFG_CONTROL) control = batch[number].request.key[8];
-      if (batch[number].request.key[7:0] == CFG_EPOCH) begin
-        epoch_written = admitted;
-        epoch_length = batch[number].request.key[39:8] < EPOCH_MIN ? EPOCH_MIN : batch[number].request.key[39:8];
-      end
     end
 
     foreach (batch[number]) begin
@@ -635,7 +633,7 @@ module flow_scoreboard
           history.push_back(record);
           if (history.size() > HISTORY) void'(history.pop_front());
           void'(expected.pop_front());
-          replay_mode = 0;
+          if (arrival.stamp > host_reset_at) replay_mode = 0;
           return;
         end
       end
@@ -784,14 +782,6 @@ module flow_scoreboard
     return 0;
   endfunction
 
-  function automatic bit pending_promotion(hash_t flow_hash);
-    foreach (tracker[position])
-      if (tracker[position].state == RESPONDED && tracker[position].flow_hash == flow_hash) return 1;
-    foreach (reservations[position])
-      if (reservations[position].flow_hash == flow_hash) return 1;
-    return 0;
-  endfunction
-
   function automatic int reservation_count();
     return reservations.size();
   endfunction
@@ -805,6 +795,7 @@ module flow_scoreboard
   endfunction
 
   function automatic bit idle();
+    foreach (tracker[position]) if (tracker[position].state == RESPONDED) return 0;
     return outstanding0.size() == 0 && outstanding1.size() == 0 && events.size() == 0 && arrivals.size() == 0 &&
            responses.size() == 0 && expected.size() == 0 && floating.size() == 0;
   endfunction
@@ -831,7 +822,6 @@ module flow_scoreboard
   function automatic void clear_core();
     clear_table();
     control = 0;
-    epoch_length = EPOCH_MIN;
     tracker.delete();
     reservations.delete();
     floating.delete();
@@ -848,7 +838,6 @@ module flow_scoreboard
     generation = 0;
     generation_before = 0;
     generation_changed = 0;
-    epoch_written = 0;
   end
 
   // Core side monitor
@@ -856,7 +845,7 @@ module flow_scoreboard
     outstanding_t request;
     event_t item;
 
-    // core reset: nothing is accepted or returned once it has reached the logic
+    // check that nothing is accepted or returned once a core reset has reached the logic
     if (!rst_n) begin
       core_low_edges++;
       if (!core_in_reset) begin
@@ -887,10 +876,9 @@ module flow_scoreboard
       ready_rise = -1;
       if (both_in_reset) generation = 0;
       both_in_reset = 0;
-      epoch_written = cycle;
     end
 
-    // ready after a core reset: low while the table is cleared, up within 160 cycles
+    // check that ready stays low while the table is cleared and rises within 160 cycles
     if (rst_n && core_reset_end >= 0 && ready_rise < 0) begin
       if (ing_ready != 2'b00) begin
         ready_rise = cycle;
@@ -931,7 +919,6 @@ module flow_scoreboard
       if (cycle - request.handshake < LOOKUP_LATENCY)
         report_error($sformatf("pipe %0d tag %02x result after %0d cycles", pipe, res_tag[pipe],
                                cycle - request.handshake));
-      latency_last[pipe] = int'(cycle - request.handshake);
       results_done[pipe]++;
       if (core_in_reset || (core_reset_at >= 0 && cycle < core_reset_at + RESULT_GRACE && cycle >= core_reset_at))
         continue;
@@ -970,7 +957,7 @@ module flow_scoreboard
       history.delete();
     end
 
-    // promotions and dropped responses of a quiet engine are done; freed entries leave
+    // settle promotions and dropped responses of a quiet engine, and free left entries
     if (ing_valid != 2'b00) last_offer = cycle;
     for (int position = tracker.size() - 1; position >= 0; position--) begin
       bit quiet;
@@ -992,7 +979,7 @@ module flow_scoreboard
       end
     end
 
-    // victim slots: at most 16 records between admission and the host
+    // check the victim slots, at most 16 records between admission and the host
     begin
       int undelivered;
       undelivered = floating.size();
@@ -1031,7 +1018,8 @@ module flow_scoreboard
         for (int position = tracker.size() - 1; position >= 0; position--) begin
           if (tracker[position].state == RESPONDED) begin
             if (cycle - tracker[position].responded < 200)
-              report_error("testbench: a promotion may be pending at the host reset");
+              report_error($sformatf("testbench: the promotion of %013x, answered at cycle %0d, may be pending at the host reset",
+                                     tracker[position].flow_hash, tracker[position].responded));
             apply_promotion(position);
           end
           else leave(position, cycle + HOST_RESET_SEEN);
@@ -1048,8 +1036,18 @@ module flow_scoreboard
     if (!rst_n && core_low_edges > 12 && (dma_out_valid || dma_in_ready))
       report_error("dma_out_valid or dma_in_ready high during core reset");
 
+    // check that an offered record holds until it is taken, unless a reset withdraws it
+    if (offer_waiting && host_rst_n && rst_n && core_low_edges == 0 && (!dma_out_valid || dma_out_data !== offer_data))
+      report_error($sformatf("dma_out record withdrawn or changed before the transfer: %s", record_text(offer_data)));
+    offer_waiting = dma_out_valid && !dma_out_ready && host_rst_n && rst_n;
+    offer_data = dma_out_data;
+
     if (dma_out_valid && dma_out_ready) begin
-      if (dma_out_data[127:124] == DMA_READ) tag_hash[dma_out_data[11:0]] = dma_out_data[62:12];
+      if (dma_out_data[127:124] == DMA_READ) begin
+        tag_hash[dma_out_data[11:0]] = dma_out_data[62:12];
+        read_delivered.push_back(cycle);
+        while (read_delivered[0] < cycle - 200) void'(read_delivered.pop_front());
+      end
       arrival.record = dma_out_data;
       arrival.stamp = cycle;
       arrivals.push_back(arrival);

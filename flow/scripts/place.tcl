@@ -12,3 +12,11 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density 0.62
 
 write_db $::env(SHARD_DIR)/5_place.odb
+
+# Stop on an unconstrained endpoint or an unclocked register
+tee -variable problems -quiet {check_setup -verbose}
+if {[string trim $problems] ne {}} {
+    puts $problems
+    error "place: check_setup found problems"
+}
+puts "place: check_setup clean"
