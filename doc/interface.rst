@@ -214,11 +214,11 @@ The tracker holds up to 16 host reads, each with the flow's 51-bit hash, a stale
 
 - host reads are disabled, or the host side is in reset or not yet out of it;
 - a read of the same hash is already in the tracker;
-- the tracker is full, or 16 reads are waiting in the outbound queue;
+- the tracker is full, or 16 read requests are in the outbound queue and not yet accepted by the host (acceptance is seen a few core cycles after the ``dma_out`` transfer);
 - an insert or delete of the same hash was admitted after this lookup;
 - the other pipe's lookup started a read in the same cycle (one read a cycle; pipe 0 first).
 
-Every insert and delete is compared with all 16 entries when it is admitted, and every demotion when its entry is evicted. A match marks the entry stale. For a demotion, a match is the same shard and fingerprint and the same index in the evicting sub-table. After a found response, the entry waits to be admitted as a promotion. A stale entry is dropped at that point instead of promoted, because the on-chip operation is newer than the host's copy, and the entry is freed either way.
+Every insert and delete is compared with all 16 entries when it is admitted, and every demotion when its entry is evicted. A match marks the entry stale. For a demotion, a match is the same shard and fingerprint and the same index in the evicting sub-table. After a found response, the entry waits to be admitted as a promotion. Waiting entries are offered lowest tracker index first, so an entry with a high index can wait for as long as lower entries keep receiving responses. The wait has no bound. A stale entry is dropped at that point instead of promoted, because the on-chip operation is newer than the host's copy, and the entry is freed either way.
 
 Resets
 ------

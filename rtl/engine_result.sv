@@ -72,8 +72,19 @@ module engine_result
   assign miss = formed & is_lookup & ~rsp_hit[shard];
 
   // Check that the shard answered
+  // The check waits for a first reset, because the pipeline holds random state before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && formed && !is_config) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && formed && !is_config) begin
       assert (rsp_valid[shard]);
     end
   end
