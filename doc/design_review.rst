@@ -110,3 +110,14 @@ Review of the host protocol and aging
      - high
      - The top schedules the sweep as ``REQ_AGE`` operations on the request port, under the same rules as other RMWs, and the shard has no epoch input.
      - Pipeline model (aging among the RMW operations). ``epochs`` run.
+   * - R17
+     - A flow is demoted from sub-table 0 with backend B1, inserted again with B2 into sub-table 1 and demoted from there. The host holds two copies, and a read answered from the first location that holds one returns B1.
+     - high
+     - The host answers with the copy that it filed last and keeps its copies when it answers (Flow engine interface, "Records to the host").
+     - Message model (ownership), whose first version found this case.
+   * - R18
+     - With every lookup missing, the tracker offers the lowest responded entry first, and entries with high indices wait hundreds of cycles for promotion while low entries keep cycling.
+     - low
+     - None yet. The capacity of the tracker is reduced but no rule is broken, so the interface states that the wait has no bound. An oldest-first choice would bound it.
+     - ``allmiss`` run (1,823 lookups a kilocycle with the reduced capacity).
+
