@@ -844,6 +844,70 @@ module flow_engine_tb;
     wait_cycles(100);
   endtask
 
+  // Offers an operation and, one cycle later on the same pipe, a lookup whose result is checked
+  task automatic lookup_behind(int pipe, logic [1:0] op, key_t key, logic [BACKEND_BITS-1:0] backend, key_t lookup_key,
+                               logic hit, logic [BACKEND_BITS-1:0] lookup_backend, string text);
+    logic [TAG_BITS-1:0] first_tag;
+    logic [TAG_BITS-1:0] lookup_tag;
+    logic got_hit;
+    logic [BACKEND_BITS-1:0] got_backend;
+    logic [1:0] status;
+    send(pipe, op, key, backend, cycle + 2, first_tag);
+    send(pipe, ING_LOOKUP, lookup_key, '0, cycle + 3, lookup_tag);
+    wait_result(pipe, first_tag, got_hit, got_backend, status);
+    wait_result(pipe, lookup_tag, got_hit, got_backend, status);
+    check(result_at[pipe][lookup_tag] - result_at[pipe][first_tag] == 1,
+          $sformatf("%s: lookup admitted %0d cycles after the write, not 1", text,
+                    result_at[pipe][lookup_tag] - result_at[pipe][first_tag]));
+    check(got_hit === hit && got_backend === lookup_backend,
+          $sformatf("%s: lookup gave hit %0d backend %03x, expected %0d %03x", text, got_hit, got_backend, hit,
+                    lookup_backend));
+    wait_cycles(20);
+  endtask
+
+  // Five flows on one set of shard 0 buckets fill sub-tables 0 to 3 and then slot 1 of sub-table 0.
+  // The probe flow has fingerprint 0, which is also the fingerprint of an empty slot, and shares
+  // only the sub-table 0 bucket.
+  task automatic forwarded_lookups();
+    hash_t flow_hash;
+    hash_t zero_hash;
+    key_t keys [5];
+    key_t zero_key;
+    logic [BACKEND_BITS-1:0] backend;
+    logic hit;
+    logic [BACKEND_BITS-1:0] got_backend;
+    logic [1:0] status;
+    bit used;
+
+    // pick buckets that are empty in every sub-table
+    do begin
+      keys[0] = flow_key(0, -1, -1, -1, -1, flow_hash);
+      used = 0;
+      for (int sub = 0; sub < SUBTABLES; sub++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (u_scoreboard.table_entry[0][sub][index_of(flow_hash, sub)][slot][31]) used = 1;
+    end while (used);
+    /*verilator unroll_disable*/
+    for (int number = 1; number < 5; number++)
+      keys[number] = flow_key(0, index_of(flow_hash, 0), index_of(flow_hash, 1), index_of(flow_hash, 2),
+                              index_of(flow_hash, 3), zero_hash);
+
+    // keep fingerprint 0 of shard 0 for the probe flow
+    fp_taken[0] = 1'b1;
+    zero_hash = make_hash(0, index_of(flow_hash, 0), int'($urandom_range(255, 0)), int'($urandom_range(255, 0)),
+                          int'($urandom_range(255, 0)), 16'h0000);
+    zero_key = key_for(zero_hash);
+
+    lookup_behind(0, ING_INSERT, keys[0], random_backend(), zero_key, 1'b0, '0, "insert, slot 1 empty");
+    /*verilator unroll_disable*/
+    for (int number = 1; number < 4; number++)
+      request_now(number % 2, ING_INSERT, keys[number], random_backend(), hit, got_backend, status);
+    backend = random_backend();
+    lookup_behind(1, ING_INSERT, keys[4], backend, keys[4], 1'b1, backend, "insert into slot 1");
+    lookup_behind(0, ING_DELETE, keys[4], '0, zero_key, 1'b0, '0, "delete from slot 1");
+    lookup_behind(1, ING_DELETE, keys[0], '0, zero_key, 1'b0, '0, "delete from slot 0, slot 1 empty");
+  endtask
+
   task automatic test_tracker();
     key_t keys [$];
     hash_t hashes [$];
@@ -966,6 +1030,29 @@ module flow_engine_tb;
     expect_lookup(1, key, 0, 0, STATUS_NONE, "after a response of another generation");
     respond(flow_hash, 0, 0, 0, 1);
     wait_idle(2000);
+
+    $display("promotion on shard 5 while both pipes stream deletes to shards 0 to 4");
+    key = flow_key(5, -1, -1, -1, -1, flow_hash);
+    expect_lookup(0, key, 0, 0, STATUS_READ, "first lookup");
+    /*verilator unroll_disable*/
+    for (int number = 0; number < 160; number++) begin
+      key_t other;
+      hash_t other_hash;
+      other = flow_key(number % 5, -1, -1, -1, -1, other_hash);
+      send(number % 2, ING_DELETE, other, '0, cycle, tag0);
+    end
+    respond(flow_hash, 1, 12'h6b6, 0);
+    wait_idle(4000);
+    expect_lookup(1, key, 1, 12'h6b6, STATUS_NONE, "flow promoted between the deletes");
+
+    $display("lookups one cycle behind a write of their sub-table 0 bucket on shard 0");
+    u_host.answer_mode = 2;
+    u_host.answer_reads = 1;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) forwarded_lookups();
+    wait_idle(2000);
+    u_host.answer_reads = 0;
+    u_host.answer_mode = 0;
 
     $display("random traffic with reads in flight on a small set of flows");
     u_host.answer_reads = 1;
@@ -1109,6 +1196,8 @@ module flow_engine_tb;
     quiesce(8000);
   endtask
 
+  logic [7:0] last_generation;
+
   task automatic test_hostreset();
     reset_both();
     config_write(0, CFG_CONTROL, 32'd1);
@@ -1165,22 +1254,163 @@ module flow_engine_tb;
     wait_cycles(2000);
     quiesce(8000);
 
-    $display("70 host resets, each followed by a read: the generation passes 64");
-    u_host.answer_mode = 2;
+    // Each round also offers a response whose generation differs from the read's in one bit, which
+    // must be dropped, ahead of the true response, whose backend the flow must then carry.
+    $display("130 host resets, each followed by a read: every generation bit toggles");
+    u_host.answer_reads = 0;
     /*verilator unroll_disable*/
-    for (int round = 0; round < 70; round++) begin
-      logic hit;
+    for (int round = 0; round < 130; round++) begin
       logic [BACKEND_BITS-1:0] backend;
-      logic [1:0] status;
+      logic [11:0] read_tag;
+      record_t forged;
       key_t key;
       hash_t flow_hash;
+      longint start;
       reset_host(4);
       wait_cycles(60);
       key = fresh_key(flow_hash);
-      request_now(round % 2, ING_LOOKUP, key, '0, hit, backend, status);
-      check(status == STATUS_READ, $sformatf("no read after host reset %0d", round));
+      expect_lookup(round % 2, key, 0, 0, STATUS_READ, $sformatf("read after host reset %0d", round));
+      start = cycle;
+      while (!u_host.has_tag(flow_hash) && cycle < start + 2000) @(posedge clk);
+      if (!u_host.has_tag(flow_hash)) begin
+        report_error($sformatf("no read of %013x reached the host after host reset %0d", flow_hash, round));
+        continue;
+      end
+      read_tag = u_host.tag(flow_hash);
+      if (round > 0)
+        check(read_tag[11:4] == last_generation + 8'd1,
+              $sformatf("read after host reset %0d carries generation %02x, the previous read %02x", round,
+                        read_tag[11:4], last_generation));
+      last_generation = read_tag[11:4];
+      backend = random_backend();
+      forged = '0;
+      forged[11:0] = read_tag ^ (12'h010 << (round % 8));
+      forged[12] = 1'b1;
+      forged[24:13] = ~backend;
+      u_host.force_response(forged);
+      respond(flow_hash, 1, backend, 0);
+      expect_lookup(1 - round % 2, key, 1, backend, STATUS_NONE, $sformatf("promotion after host reset %0d", round));
+      wait_cycles(20);
     end
     wait_idle(2000);
+  endtask
+
+  // Age probes: full candidate sets in every shard, on bucket index 0, index 255 and indices 1 to 28
+  localparam int CANDIDATES = SLOTS * SUBTABLES;
+  localparam int PAIRS = CANDIDATES * (CANDIDATES - 1) / 2;
+  localparam int PROBES_PER_SHARD = 2 + PAIRS;
+  localparam int PROBE_SETS = SHARDS * PROBES_PER_SHARD;
+  key_t probe_keys [PROBE_SETS][CANDIDATES];
+  logic [FP_BITS-1:0] probe_fp [PROBE_SETS][CANDIDATES];
+  logic [BACKEND_BITS-1:0] probe_backend [PROBE_SETS][CANDIDATES];
+
+  function automatic int probe_shard(int set);
+    return set % SHARDS;
+  endfunction
+
+  function automatic int probe_index(int set);
+    int local_set;
+    local_set = set / SHARDS;
+    return local_set == 0 ? 0 : (local_set == 1 ? 255 : local_set - 1);
+  endfunction
+
+  function automatic key_t probe_key(int set, output hash_t flow_hash);
+    int index;
+    index = probe_index(set);
+    return flow_key(probe_shard(set), index, index, index, index, flow_hash);
+  endfunction
+
+  // Insert eight flows per set on one pipe, so that they land in sub-tables 0 to 3 slot 0, then 0 to 3 slot 1
+  task automatic fill_age_probes();
+    logic [TAG_BITS-1:0] tag;
+    /*verilator unroll_disable*/
+    for (int set = 0; set < PROBE_SETS; set++) begin
+      /*verilator unroll_disable*/
+      for (int number = 0; number < CANDIDATES; number++) begin
+        hash_t flow_hash;
+        int candidate;
+        candidate = (number % SUBTABLES) * SLOTS + number / SUBTABLES;
+        probe_keys[set][candidate] = probe_key(set, flow_hash);
+        probe_fp[set][candidate] = fp_of(flow_hash);
+        probe_backend[set][candidate] = random_backend();
+        send(0, ING_INSERT, probe_keys[set][candidate], probe_backend[set][candidate], cycle, tag);
+      end
+    end
+    wait_idle(20000);
+  endtask
+
+  // Inserts a new flow into a probe set and checks that it evicts the given candidate
+  task automatic evict_probe(int set, int candidate, string step);
+    hash_t flow_hash;
+    key_t key;
+    record_t expected;
+    longint start;
+    logic hit;
+    logic [BACKEND_BITS-1:0] backend;
+    logic [1:0] status;
+    key = probe_key(set, flow_hash);
+    dma_log.delete();
+    request_now(candidate % 2, ING_INSERT, key, random_backend(), hit, backend, status);
+    check(status == STATUS_EVICTED, $sformatf("shard %0d index %0d %s: insert gave status %0d, not an eviction",
+                                              probe_shard(set), probe_index(set), step, status));
+    expected = demotion_record(probe_shard(set), candidate / SLOTS, probe_index(set), probe_fp[set][candidate],
+                               probe_backend[set][candidate]);
+    start = cycle;
+    while (dma_log.size() == 0 && cycle < start + 2000) @(posedge clk);
+    if (dma_log.size() == 0)
+      report_error($sformatf("shard %0d index %0d %s: no demotion sent", probe_shard(set), probe_index(set), step));
+    else if (dma_log[0] !== expected)
+      report_error($sformatf("shard %0d index %0d %s: %s, expected %s", probe_shard(set), probe_index(set), step,
+                             record_text(dma_log[0]), record_text(expected)));
+  endtask
+
+  // After one sweep all eight entries of a set are of age 1, and a new flow evicts the first entry
+  // of age 1 in candidate order. On indices 0 and 255, step n evicts candidate n, and a bucket that
+  // the sweep missed breaks the order. On the other indices, all but one pair of entries are written
+  // again first (age 0), so that the pair is evicted in order, the second one as the single oldest.
+  task automatic walk_age_probes();
+    logic hit;
+    logic [BACKEND_BITS-1:0] backend;
+    logic [1:0] status;
+    $display("evicting inserts on every probe set, each pair of candidates left oldest once");
+    log_dma = 1;
+    /*verilator unroll_disable*/
+    for (int set = 0; set < PROBE_SETS; set++) begin
+      int pair;
+      int older;
+      int younger;
+      if (set < 2 * SHARDS) begin
+        /*verilator unroll_disable*/
+        for (int candidate = 0; candidate < CANDIDATES; candidate++)
+          evict_probe(set, candidate, $sformatf("step %0d", candidate));
+        continue;
+      end
+
+      // find the pair of this set
+      pair = set / SHARDS - 2;
+      older = 0;
+      younger = 1;
+      /*verilator unroll_disable*/
+      repeat (pair) begin
+        younger++;
+        if (younger == CANDIDATES) begin
+          older++;
+          younger = older + 1;
+        end
+      end
+
+      /*verilator unroll_disable*/
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        if (candidate == older || candidate == younger) continue;
+        request_now(candidate % 2, ING_INSERT, probe_keys[set][candidate], probe_backend[set][candidate], hit, backend,
+                    status);
+      end
+      evict_probe(set, older, $sformatf("pair %0d and %0d, first", older, younger));
+      evict_probe(set, younger, $sformatf("pair %0d and %0d, second", older, younger));
+    end
+    log_dma = 0;
+    dma_log.delete();
+    wait_idle(4000);
   endtask
 
   task automatic test_epochs();
@@ -1201,14 +1431,25 @@ module flow_engine_tb;
     written = result_at[1][tag1] - RESULT_DELAY;
     check(result_at[0][tag0] == result_at[1][tag1], "configuration writes of both pipes not admitted together");
 
+    // Random sets keep off the bucket indices that the age probes own.
     /*verilator unroll_disable*/
     for (int set = 0; set < 12; set++) begin
       hash_t base;
       key_t key;
-      key = flow_key(set % SHARDS, -1, -1, -1, -1, base);
+      bit probe_owned;
+      do begin
+        key = flow_key(set % SHARDS, -1, -1, -1, -1, base);
+        probe_owned = 0;
+        for (int sub = 0; sub < SUBTABLES; sub++)
+          if (index_of(base, sub) <= PAIRS || index_of(base, sub) == 255) probe_owned = 1;
+      end while (probe_owned);
       add_flow(key, base);
       add_flows(11, set % SHARDS, index_of(base, 0), index_of(base, 1), index_of(base, 2), index_of(base, 3));
     end
+
+    $display("filling probe buckets 0 to 28 and 255 of every shard before the first sweep");
+    fill_age_probes();
+
     weight_lookup = 3;
     weight_insert = 4;
     weight_delete = 1;
@@ -1225,6 +1466,7 @@ module flow_engine_tb;
       u_scoreboard.sweep_now();
       $display("epoch %0d ended at cycle %0d: %0d evictions checked so far", epoch, boundary,
                u_scoreboard.evictions_seen);
+      if (epoch == 1) walk_age_probes();
     end
     traffic = '{1, 1};
     wait_cycles(2000);
