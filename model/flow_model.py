@@ -364,6 +364,7 @@ class HostMemory:
 
     def __init__(self):
         self.flows = {}
+        self.filings = 0
 
     def apply(self, record):
         kind = record_kind(record)
@@ -373,16 +374,18 @@ class HostMemory:
         if kind == RECORD_DEMOTE:
             sub = record >> 64 & 0x3
             backend = record >> 66 & BACKEND_MASK
-            self.flows[(shard, sub, index_of(flow_hash, sub), fp)] = backend
+            self.filings += 1
+            self.flows[(shard, sub, index_of(flow_hash, sub), fp)] = (self.filings, backend)
         elif kind == RECORD_DELETE:
             for sub in range(SUBTABLES):
                 self.flows.pop((shard, sub, index_of(flow_hash, sub), fp), None)
 
     def answer(self, flow_hash):
+        # the copy filed last wins, since a flow demoted twice leaves two copies
         shard = shard_of(flow_hash)
         fp = fp_of(flow_hash)
-        for sub in range(SUBTABLES):
-            backend = self.flows.get((shard, sub, index_of(flow_hash, sub), fp))
-            if backend is not None:
-                return 1, backend
-        return 0, 0
+        copies = [self.flows[place] for place in
+                  ((shard, sub, index_of(flow_hash, sub), fp) for sub in range(SUBTABLES)) if place in self.flows]
+        if not copies:
+            return 0, 0
+        return 1, max(copies)[1]

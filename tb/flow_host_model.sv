@@ -34,6 +34,8 @@ module flow_host_model
 
   // Cold flows, filed by {shard, sub-table, index, fingerprint}
   logic [BACKEND_BITS-1:0] flows [logic [28:0]];
+  longint filed_at [logic [28:0]];
+  longint filings = 0;
   read_t reads [$];
   record_t forced [$];
   logic [11:0] tag_of [hash_t];
@@ -54,10 +56,14 @@ module flow_host_model
     return flow_hash[46:35] ^ flow_hash[14:3];
   endfunction
 
-  // Four-location search, sub-table 0 first
+  // Four-location search, newest copy first
   function automatic bit answer(hash_t flow_hash, output logic [BACKEND_BITS-1:0] backend);
     logic [28:0] place;
+    longint newest;
+    bit found;
     backend = '0;
+    newest = -1;
+    found = 0;
     if (answer_mode == ANSWER_ALL) begin
       backend = backend_of(flow_hash);
       return 1;
@@ -65,24 +71,33 @@ module flow_host_model
     if (answer_mode == ANSWER_NONE) return 0;
     for (int sub = 0; sub < SUBTABLES; sub++) begin
       place = location(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash));
-      if (flows.exists(place)) begin
+      if (flows.exists(place) && filed_at[place] > newest) begin
         backend = flows[place];
-        return 1;
+        newest = filed_at[place];
+        found = 1;
       end
     end
-    return 0;
+    return found;
   endfunction
 
   function automatic void apply_record(record_t record);
     hash_t flow_hash;
     read_t read;
+    logic [28:0] place;
     flow_hash = record[62:12];
     case (record[127:124])
-      DMA_DEMOTE: flows[location(shard_of(flow_hash), int'(record[65:64]), index_of(flow_hash, int'(record[65:64])),
-                                 fp_of(flow_hash))] = record[77:66];
+      DMA_DEMOTE: begin
+        place = location(shard_of(flow_hash), int'(record[65:64]), index_of(flow_hash, int'(record[65:64])), fp_of(flow_hash));
+        flows[place] = record[77:66];
+        filings++;
+        filed_at[place] = filings;
+      end
       DMA_DELETE: begin
-        for (int sub = 0; sub < SUBTABLES; sub++)
-          flows.delete(location(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash)));
+        for (int sub = 0; sub < SUBTABLES; sub++) begin
+          place = location(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash));
+          flows.delete(place);
+          filed_at.delete(place);
+        end
       end
       DMA_READ: begin
         reads_seen++;
