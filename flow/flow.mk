@@ -111,3 +111,52 @@ $(SHARD_DIR)/placed.png: $(SHARD_DIR)/placed.rpt $(SUM_DIR)/shard-picture.md5
 	@echo "== shard picture"
 	cd $(ROOT) && SHARD_DIR=$(SHARD_DIR) $(PYTHON_EXE) flow/scripts/picture.py
 	@test -s $@
+
+# Shard clock tree, routing and fill
+$(eval $(call shard_stage,cts,7_cts.odb,placed.odb))
+$(eval $(call shard_stage,grt,8_grt.odb,7_cts.odb))
+$(eval $(call shard_stage,drt,9_route.odb,8_grt.odb))
+$(eval $(call shard_stage,fill,10_fill.odb,9_route.odb))
+$(eval $(call shard_stage,final,final.odb,10_fill.odb))
+$(SHARD_DIR)/final.def $(SHARD_DIR)/final.v $(SHARD_DIR)/final.spef $(SHARD_DIR)/final.rpt: $(SHARD_DIR)/final.odb ;
+
+# Shard GDS through KLayout
+$(eval $(call content_sum,shard-stream,flow/scripts/stream.py))
+$(SHARD_DIR)/final.gds: $(SHARD_DIR)/final.def $(SUM_DIR)/shard-stream.md5 $(KIT_STAMP)
+	@echo "== shard GDS"
+	set -o pipefail; cd $(ROOT) && KIT_DIR=$(KIT_DIR) SHARD_DIR=$(SHARD_DIR) $(PYTHON_EXE) flow/scripts/stream.py 2>&1 \
+	  | tee $(SHARD_DIR)/logs/stream.log
+	@test -s $@
+
+# Shard hand-off views, one session for each corner
+SHARD_HANDOFF := $(SHARD_DIR)/views
+$(eval $(call content_sum,shard-views,flow/scripts/views.tcl constraints/flow_shard.sdc))
+
+define shard_view
+$(SHARD_HANDOFF)/flow_shard_$(1).lib: $(SHARD_DIR)/final.odb $(SUM_DIR)/shard-views.md5 $(KIT_STAMP)
+	@echo "== shard views, $(1) corner"
+	@mkdir -p $(SHARD_DIR)/logs
+	set -o pipefail; cd $(ROOT) && env $(SHARD_ENV) TIMING_VIEW=1 VIEW_CORNER=$(1) openroad -exit -no_splash \
+	  -threads $(FLOW_THREADS) flow/scripts/views.tcl 2>&1 | tee $(SHARD_DIR)/logs/views_$(1).log
+	@if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(SHARD_DIR)/logs/views_$(1).log; then rm -f $$@; exit 1; fi
+	@test -s $$@
+endef
+
+$(eval $(call shard_view,slow))
+$(eval $(call shard_view,typical))
+$(eval $(call shard_view,fast))
+$(SHARD_HANDOFF)/flow_shard.lef $(SHARD_HANDOFF)/flow_shard.v: $(SHARD_HANDOFF)/flow_shard_slow.lib ;
+
+# Routed layout picture
+$(eval $(call content_sum,shard-routed-picture,flow/scripts/routed_picture.py))
+$(SHARD_DIR)/routed.png: $(SHARD_DIR)/final.gds $(SUM_DIR)/shard-routed-picture.md5
+	@echo "== shard routed picture"
+	cd $(ROOT) && KIT_DIR=$(KIT_DIR) SHARD_DIR=$(SHARD_DIR) $(PYTHON_EXE) flow/scripts/routed_picture.py
+	@test -s $@
+
+.PHONY: cts-shard route-shard shard
+cts-shard: $(SHARD_DIR)/7_cts.odb
+route-shard: $(SHARD_DIR)/9_route.odb
+shard: $(SHARD_DIR)/final.gds $(SHARD_DIR)/routed.png \
+  $(foreach corner,slow typical fast,$(SHARD_HANDOFF)/flow_shard_$(corner).lib) \
+  $(SHARD_HANDOFF)/flow_shard.lef $(SHARD_HANDOFF)/flow_shard.v
