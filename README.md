@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Placed top, eight shard abstracts around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed; the clock trees, routing, GDS and a full sign-off run are the next work, and every open item is listed in `signoff/pending` and `tb/pending`.
+The design is **not signed off**. Both levels are synthesized and placed. The shard has been taken through its clock tree, routing and GDS, and its whole sign-off run passed every check but the record of its figures. The top's clock tree, routing, GDS and sign-off run are the next work. Every open item is listed in `signoff/pending`. RTL freeze has not been declared yet.
 
 ## Targets
 
@@ -12,19 +12,19 @@ Figures name the run in `runs/` and its commit. Figures of the top rest on the s
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit 64e0a96 |
-| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit 64e0a96 |
-| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +133.8 ps placed, ideal clocks | shard-place-1, 6c646fa |
+| Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit c3bb976 |
+| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit c3bb976 |
+| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.9 ps routed, sign-off | shard-1 |
 | Core clock 909 ps at SS with OCV, top | setup slack at least 0 | -28.5 ps placed, ideal clocks (estimate) | engine-place-1, a56e3e1 |
 | Host clock 2 ns | setup slack at least 0 | not measured separately | |
-| Hold at SS and FF | slack at least 0 | not measured with clock trees | |
-| Core insertion delay | at most 595 ps, skew 100 ps | no clock tree yet | |
+| Hold at SS and FF | slack at least 0 | shard +5.7 ps at FF, +27.0 ps at SS; top not routed | shard-1 |
+| Core insertion delay | at most 595 ps, skew 100 ps | shard alone 177 to 210 ps, skew 33 ps; no top tree yet | shard-1 |
 | Host insertion delay | at most 350 ps | no clock tree yet | |
-| SLVT share | at most 35% of instances | shard 10.9% | shard-place-1 |
-| Shard utilization | 52% | 53.0% | shard-place-1 |
+| SLVT share | at most 35% of instances | shard 9.2% of cells | shard-1 |
+| Shard utilization | 52% | 53.0% placed, 54.9% routed | shard-place-1, shard-1 |
 | Channels between shards | at most 12 um | 11.83 um | engine-place-1 |
-| Layers | shard M1 to M6, top M1 to M7 | set in the flow; not routed yet | |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.43% (own estimate) | shard-place-1 |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6; top not routed | shard-1 |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.29% VDD, 0.27% VSS (estimate, typical-only SRAM power); top not run | shard-1 |
 | No 256x64 macro | none anywhere | none in the trimmed kit | `make kit` |
 | Shard size | 44,000 cells | 6,495 | trial-synthesis |
 | Top size | 32,000 cells | 29,029 with 8 shard boxes | trial-synthesis |
