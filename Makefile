@@ -21,3 +21,8 @@ ci:
 # shard through global placement, as CI takes it
 .PHONY: place-shard-global
 place-shard-global: $(SHARD_DIR)/5_place.odb
+
+# four-state reset check in Icarus
+.PHONY: four-state
+four-state:
+	bash scripts/four_state.sh

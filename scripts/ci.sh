@@ -53,6 +53,9 @@ step engine-synth make synth-engine
 step engine-early verdict build/ci/engine-early.log \
   signoff run signoff/flow_engine.toml --early build/flow_engine/synth/synth.v --out build/ci/engine-early
 
+# four-state reset check
+step four-state make four-state
+
 # floorplan and scan targets
 step floorplan make check-floorplan-ci
 

@@ -39,6 +39,7 @@ The tools are those of the `chip` machine: OpenROAD and OpenROAD-flow-scripts (`
 | `make kit` | writes the trimmed ASAP7 platform under `build/kit/asap7` and proves that no 256x64 macro is reachable |
 | `make place-shard`, `make place-engine` | synthesis, floorplan, power grid, scan and placement of each level |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
+| `make four-state` | the four-state reset check in Icarus: no control output of the engine is unknown after both resets (also in CI) |
 
 `build/` holds every generated file. Make it a link to a folder outside the checkout if you like; a clean checkout starts from an empty one.
 
