@@ -223,7 +223,7 @@ Every insert and delete is compared with all 16 entries when it is admitted, and
 Resets
 ------
 
-A core reset (``rst_n`` low) clears every core register. When it ends, every row of every SRAM is cleared, which takes 128 cycles, and ``ingN_ready`` stays low until then. The first request can be accepted in the cycle ``ingN_ready`` first rises, at most 160 cycles after ``rst_n`` rises. Records in the outbound queue are discarded, every tracker entry is freed, host reads are disabled, and the read generation advances. ``dma_in_ready`` and ``dma_out_valid`` are low from the core reset until its end is seen in the host domain.
+A core reset (``rst_n`` low) clears every core register. When it ends, every row of every SRAM is cleared, which takes 128 cycles, and ``ingN_ready`` stays low until then. The first request can be accepted in the cycle ``ingN_ready`` first rises, at most 160 cycles after ``rst_n`` rises. Records in the outbound queue are discarded, every tracker entry is freed, host reads are disabled, and the read generation advances. ``dma_in_ready`` and ``dma_out_valid`` fall within 4 host cycles of the start of a core reset, because the host side sees it through a synchronizer, and stay low until its end is seen in the host domain. Results already in flight can still appear on the result ports for up to 3 cycles after ``rst_n`` is first sampled low.
 
 A host reset (``host_rst_n`` low) clears the host side of the DMA crossing. The core side sees it a few core cycles later through a synchronizer. It then frees every tracker entry, starts no further host read until the host reset has ended, and advances the read generation. Lookups, inserts and deletes go on. Each demotion and delete record stays in the outbound queue until the host has accepted it on ``dma_out``, and records that the host had not yet accepted are sent again after the host reset, so no record is lost. A record can therefore reach the host twice, and a repeat carries the same data. Read requests in the queue are sent too, and their responses are dropped.
 
