@@ -2,4 +2,4 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),Overflow,DRC,Area,Recor
 trial-synthesis,6c646fa,synthesis,,,,,,"shard 6,495 cells, 3,624 um2; top 29,029 cells",trial-synthesis.rst
 shard-place-1,6c646fa,detailed placement,+133.8,0,+0.8 (ideal clocks),,,"core 91.85 x 79.92 um, 53.0%",shard-place-1.rst
 engine-place-1,a56e3e1,detailed placement,-28.5 (estimate),-29.0,,,,"die 416.7 x 208.2 um",engine-place-1.rst
-shard-1,c3bb976 (earlier stage scripts),GDS and whole sign-off,+65.9 (sign-off),0,+5.7 (FF),0,0,"utilization 54.9%, 9,182 cells",shard-1.rst
+shard-1,1b3a887,GDS and whole sign-off (OPEN: record only),+36.3 (sign-off),0,+14.0 (FF),0,0,"utilization 55.8%, 10,049 cells",shard-1.rst

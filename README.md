@@ -14,14 +14,14 @@ Figures name the run in `runs/` and its commit. Figures of the top rest on the s
 |---|---|---|---|
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit c3bb976 |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit c3bb976 |
-| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.9 ps routed, sign-off | shard-1 |
+| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +36.3 ps routed, sign-off | shard-1, 1b3a887 |
 | Core clock 909 ps at SS with OCV, top | setup slack at least 0 | -28.5 ps placed, ideal clocks (estimate) | engine-place-1, a56e3e1 |
 | Host clock 2 ns | setup slack at least 0 | not measured separately | |
-| Hold at SS and FF | slack at least 0 | shard +5.7 ps at FF, +27.0 ps at SS; top not routed | shard-1 |
-| Core insertion delay | at most 595 ps, skew 100 ps | shard alone 177 to 210 ps, skew 33 ps; no top tree yet | shard-1 |
+| Hold at SS and FF | slack at least 0 | shard +14.0 ps at FF; top not routed | shard-1 |
+| Core insertion delay | at most 595 ps, skew 100 ps | shard alone 176 to 209 ps (its share is 200 ps), skew 33 ps; no top tree yet | shard-1 |
 | Host insertion delay | at most 350 ps | no clock tree yet | |
-| SLVT share | at most 35% of instances | shard 9.2% of cells | shard-1 |
-| Shard utilization | 52% | 53.0% placed, 54.9% routed | shard-place-1, shard-1 |
+| SLVT share | at most 35% of instances | shard 8.4% of cells | shard-1 |
+| Shard utilization | 52% | 53.0% placed, 55.8% routed | shard-place-1, shard-1 |
 | Channels between shards | at most 12 um | 11.83 um | engine-place-1 |
 | Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6; top not routed | shard-1 |
 | Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.29% VDD, 0.27% VSS (estimate, typical-only SRAM power); top not run | shard-1 |
