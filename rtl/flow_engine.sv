@@ -76,6 +76,7 @@ module flow_engine
   logic                          read_enable;
   logic                          epoch_tick;
   logic [1:0]                    config_write;
+  logic [1:0]                    cut_grant;
   logic [1:0][CONFIG_BITS-1:0]   config_bus;
   logic [SHARDS-1:0]             sweep_active;
   logic [SHARDS-1:0][INDEX_BITS-1:0] age_index;
@@ -179,9 +180,10 @@ module flow_engine
     .adm_hash     (adm_hash)
   );
 
-  // Apply configuration writes
+  // Decode configuration writes and granted cuts
   for (genvar p = 0; p < 2; p++) begin : g_config
     assign config_write[p] = grant[p] & (head_op[p] == ING_CONFIG);
+    assign cut_grant[p] = grant[p] & ((head_op[p] == ING_INSERT) | (head_op[p] == ING_DELETE));
     assign config_bus[p] = head_hash[p][CONFIG_BITS-1:0];
   end
 
@@ -623,6 +625,9 @@ module flow_engine
     .adm_valid     (adm_valid),
     .adm_kind      (adm_kind),
     .adm_hash      (adm_hash),
+    .cut_grant     (cut_grant),
+    .cut_hash0     (head_hash[0]),
+    .cut_hash1     (head_hash[1]),
     .done_valid    (done_valid),
     .record_valid  (record_valid),
     .record        (record),

@@ -17,6 +17,9 @@ module flow_host
   input  logic         adm_valid,
   input  logic [1:0]   adm_kind,
   input  logic [50:0]  adm_hash,
+  input  logic [1:0]   cut_grant,
+  input  logic [50:0]  cut_hash0,
+  input  logic [50:0]  cut_hash1,
 
   // operation at the shard output stage
   input  logic         done_valid,
@@ -114,6 +117,9 @@ module flow_host
     .adm_valid        (adm_valid),
     .adm_kind         (adm_kind),
     .adm_hash         (adm_hash),
+    .cut_grant        (cut_grant),
+    .cut_hash0        (cut_hash0),
+    .cut_hash1        (cut_hash1),
     .demote_valid     (demote_valid),
     .demote_sub       (record[SUB_LSB +: 2]),
     .demote_hash      (record[HASH_LSB +: HASH_BITS]),

@@ -15,6 +15,9 @@ module host_tracker
   input  logic                     adm_valid,
   input  logic [1:0]               adm_kind,
   input  logic [HASH_BITS-1:0]     adm_hash,
+  input  logic [1:0]               cut_grant,
+  input  logic [HASH_BITS-1:0]     cut_hash0,
+  input  logic [HASH_BITS-1:0]     cut_hash1,
   input  logic                     demote_valid,
   input  logic [1:0]               demote_sub,
   input  logic [HASH_BITS-1:0]     demote_hash,
@@ -66,6 +69,7 @@ module host_tracker
   logic [HASH_BITS-1:0]        history_hash [WINDOW];
 
   logic [HASH_BITS-1:0]        look_hash [2];
+  logic [HASH_BITS-1:0]        cut_hash [2];
   logic [HASH_BITS-1:0]        look_hash_q [2];
   logic [1:0][ENTRIES-1:0]     tracked_next;
   logic [1:0][ENTRIES-1:0]     tracked_q;
@@ -134,6 +138,8 @@ module host_tracker
   // Register the lookups
   assign look_hash[0] = look_hash0;
   assign look_hash[1] = look_hash1;
+  assign cut_hash[0] = cut_hash0;
+  assign cut_hash[1] = cut_hash1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,8 +189,16 @@ module host_tracker
     assign window_next[pipe] = |window_match;
 
     // Check the insert or delete admitted with the miss
+    // Each ingress head is compared before the grant is known, because the grant comes late from the arbiter.
+    // An insert or delete is admitted only from a head, so this equals comparing adm_hash under admit_cut.
+    logic [1:0] cut_match;
+
+    for (genvar other = 0; other < 2; other++) begin : g_cut
+      assign cut_match[other] = cut_hash[other] == look_hash_q[pipe];
+    end
+
     assign duplicate[pipe] = |(tracked_q[pipe] & busy) || |(recent_q[pipe] & started_q);
-    assign cut_now[pipe] = admit_cut && adm_hash == look_hash_q[pipe];
+    assign cut_now[pipe] = |(cut_grant & cut_match);
     assign allowed[pipe] = ready_common && !duplicate[pipe] && !window_q[pipe] && !cut_now[pipe];
   end
 
@@ -192,6 +206,25 @@ module host_tracker
     tracked_q <= tracked_next;
     recent_q <= recent_next;
     window_q <= window_next;
+  end
+
+  // Check the early cut against the admitted hash
+  // The check waits for a first reset, because the heads hold random state before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (cut_now[0] == (admit_cut && adm_hash == look_hash_q[0]));
+      assert (cut_now[1] == (admit_cut && adm_hash == look_hash_q[1]));
+    end
   end
 
   // Pick the lowest free entry
