@@ -9,6 +9,8 @@ all: views
 
 include flow/flow.mk
 include flow/engine.mk
+include flow/checks.mk
+include flow/scan.mk
 
 # protocol models, outside CI
 model:
