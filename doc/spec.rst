@@ -96,7 +96,7 @@ The top passes the hash of each lookup one cycle before its result is formed (ad
 
 Each admitted insert and delete is compared with all 16 entries in its admission cycle. Each demotion is compared at its output stage by shard, index in the evicting sub-table and fingerprint. A match marks the entry stale. A response is written into its entry as soon as it crosses into the core domain. With found = 0 the entry is freed, and with found = 1 it becomes responded. The lowest responded entry that is not stale is offered to the arbiter as the promotion candidate, a stale one is freed without a promotion, and the entry is freed when its promotion is admitted.
 
-The outbound queue has 32 entries in arrival order. 16 are victim slots, reserved when an insert, delete or promotion is admitted and held until the host side has accepted the record on ``dma_out``, which the host side reports back through the crossing. A slot is released early when the operation reaches its output stage without a record. The other 16 hold read requests, which the tracker bounds. The queue feeds one entry per cycle into the outbound crossing FIFO and keeps every record until its acceptance is reported, so records not yet accepted at a host reset are sent again.
+The outbound queue has 32 entries in arrival order. Records and read requests wait one cycle in a staging register before they are written, so the late record from a shard's output stage and the late miss drive no entry enable directly. 16 are victim slots, reserved when an insert, delete or promotion is admitted and held until the host side has accepted the record on ``dma_out``, which the host side reports back through the crossing. A slot is released early when the operation reaches its output stage without a record. The other 16 hold read requests, which the tracker bounds. The queue feeds one entry per cycle into the outbound crossing FIFO and keeps every record until its acceptance is reported, so records not yet accepted at a host reset are sent again.
 
 Both crossings are dual-clock FIFOs with Gray-coded pointers, each pointer bit passed through the two-flop synchronizer wrapper ``sync_bit``. Data is read only behind a synchronized pointer.
 

@@ -612,6 +612,37 @@ module flow_engine
     .record       (record)
   );
 
+  // Check that no shard answers unasked
+  // A shard's rsp_valid follows a lookup, insert or delete admitted to it six cycles before. The check waits for a
+  // first reset and for six cycles out of each reset, because a shard sees the reset a few cycles after the top and
+  // holds random state before it.
+  logic                   answer_reset_seen;
+  logic [5:0]             answer_live;
+  logic [5:0][SHARDS-1:0] answer_due;
+
+  initial answer_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!west_rst_n) begin
+      answer_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_live <= {answer_live[4:0], west_rst_n};
+    answer_due <= {answer_due[4:0], select_pipe[0] | select_pipe[1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_reset_seen && west_rst_n && &answer_live) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        if (rsp_valid[shard]) begin
+          assert (answer_due[5][shard]);
+        end
+      end
+    end
+  end
+
   // Connect the host subsystem
   // host_ready gates host reads inside flow_host and has no other load.
   flow_host u_host (

@@ -48,6 +48,11 @@ module host_out_queue
   logic                              staged_valid;
   logic [READ_TAG_BITS-1:0]          staged_tag;
   logic [HASH_BITS-1:0]              staged_hash;
+  logic                              staged_record_valid;
+  logic [1:0]                        staged_record_kind;
+  logic [HASH_BITS-1:0]              staged_record_hash;
+  logic [1:0]                        staged_record_sub;
+  logic [BACKEND_BITS-1:0]           staged_record_backend;
 
   logic [POINTER_BITS-1:0]           head;
   logic [POINTER_BITS-1:0]           send;
@@ -79,33 +84,40 @@ module host_out_queue
   logic                              release_read;
   logic                              release_victim;
 
-  // Stage read requests for a cycle to keep the late miss away from the entry enables.
-  // A staged read goes ahead of the record that arrives with it, as it joined first.
+  // Stage read requests and records for a cycle to keep the late miss and the shard's late record away from the
+  // entry enables. A record goes ahead of a read that was staged with it, as the outbound order puts the record first
+  // within a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
+      staged_record_valid <= 1'b0;
     end else begin
       staged_valid <= read_valid;
+      staged_record_valid <= record_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     staged_tag <= read_tag;
     staged_hash <= read_hash;
+    staged_record_kind <= record_kind;
+    staged_record_hash <= record_hash;
+    staged_record_sub <= record_sub;
+    staged_record_backend <= record_backend;
   end
 
-  // Write the staged read, then the record
+  // Write the staged record, then the read
   assign tail_after = tail[QUEUE_INDEX_BITS-1:0] + QUEUE_INDEX_BITS'(1);
-  assign first_valid = staged_valid || record_valid;
-  assign second_valid = staged_valid && record_valid;
-  assign first_kind = staged_valid ? KIND_READ : record_kind;
-  assign first_hash = staged_valid ? staged_hash : record_hash;
+  assign first_valid = staged_valid || staged_record_valid;
+  assign second_valid = staged_valid && staged_record_valid;
+  assign first_kind = staged_record_valid ? staged_record_kind : KIND_READ;
+  assign first_hash = staged_record_valid ? staged_record_hash : staged_hash;
 
   // Steer the two writes by the parity of the tail, as they always land in entries of opposite parity
-  assign bank_kind[0] = tail[0] ? record_kind : first_kind;
-  assign bank_hash[0] = tail[0] ? record_hash : first_hash;
-  assign bank_kind[1] = tail[0] ? first_kind : record_kind;
-  assign bank_hash[1] = tail[0] ? first_hash : record_hash;
+  assign bank_kind[0] = tail[0] ? KIND_READ : first_kind;
+  assign bank_hash[0] = tail[0] ? staged_hash : first_hash;
+  assign bank_kind[1] = tail[0] ? first_kind : KIND_READ;
+  assign bank_hash[1] = tail[0] ? first_hash : staged_hash;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic                 write;
@@ -124,8 +136,8 @@ module host_out_queue
 
     always_ff @(posedge entry_clk) begin
       word[KIND_LSB +: 2] <= bank_kind[entry % 2];
-      word[SUB_LSB +: 2] <= record_sub;
-      word[BACKEND_LSB +: BACKEND_BITS] <= record_backend;
+      word[SUB_LSB +: 2] <= staged_record_sub;
+      word[BACKEND_LSB +: BACKEND_BITS] <= staged_record_backend;
       word[HASH_LSB +: HASH_BITS] <= bank_hash[entry % 2];
       word[TAG_LSB +: READ_TAG_BITS] <= staged_tag;
     end
@@ -177,7 +189,7 @@ module host_out_queue
   end
 
   assign reads_next = read_valid ? reads_kept + COUNT_BITS'(1) : reads_kept;
-  assign tail_next = record_valid ? tail_staged + POINTER_BITS'(1) : tail_staged;
+  assign tail_next = staged_record_valid ? tail_staged + POINTER_BITS'(1) : tail_staged;
   assign read_slot_free = reads < COUNT_BITS'(READ_SLOTS);
 
   // Rewind to the oldest entry while the crossing is down, so unaccepted entries go again

@@ -143,7 +143,6 @@ module flow_engine_tb;
   logic [TAG_BITS-1:0] next_tag [2] = '{8'h00, 8'h80};
   longint handshake_at [2][256];
   logic [1:0] sent_op [2][256];
-  int sent_shard [2][256];
   bit result_seen [2][256];
   logic result_hit [2][256];
   logic [BACKEND_BITS-1:0] result_backend [2][256];
@@ -324,7 +323,6 @@ module flow_engine_tb;
       if (ing_valid[pipe] && ing_ready[pipe]) begin
         handshake_at[pipe][ing_request[pipe].tag] = cycle;
         sent_op[pipe][ing_request[pipe].tag] = ing_request[pipe].op;
-        sent_shard[pipe][ing_request[pipe].tag] = shard_of(hash_key(ing_request[pipe].key));
         if (first_handshake[pipe] < 0 && core_release >= 0) first_handshake[pipe] = cycle;
       end
 
@@ -379,32 +377,6 @@ module flow_engine_tb;
 
   always @(posedge host_clk) begin
     if (log_dma && dma_out_valid && dma_out_ready) dma_log.push_back(dma_out_data);
-  end
-
-  // Shard answers only when asked
-  // A shard's rsp_valid is high exactly one cycle before a result port shows a lookup, insert or delete on that
-  // shard. The check rests for 16 cycles after a core reset, since the shards see the reset up to 4 cycles after
-  // the top. It reads the shard instances' pins, which the layout netlist keeps.
-  int core_up_cycles = 0;
-  logic [SHARDS-1:0] shard_rsp_valid;
-  logic [SHARDS-1:0] shard_rsp_last;
-
-  assign shard_rsp_valid = {dut.u_shard7.rsp_valid, dut.u_shard6.rsp_valid, dut.u_shard5.rsp_valid, dut.u_shard4.rsp_valid,
-                            dut.u_shard3.rsp_valid, dut.u_shard2.rsp_valid, dut.u_shard1.rsp_valid, dut.u_shard0.rsp_valid};
-
-  always @(posedge clk) begin
-    logic [SHARDS-1:0] asked;
-    shard_rsp_last <= shard_rsp_valid;
-    if (rst_n !== 1'b1) core_up_cycles <= 0;
-    else if (core_up_cycles < 16) core_up_cycles <= core_up_cycles + 1;
-    asked = '0;
-    /*verilator unroll_disable*/
-    for (int pipe = 0; pipe < 2; pipe++) begin
-      if (res_valid[pipe] === 1'b1 && sent_op[pipe][res_tag[pipe]] != ING_CONFIG)
-        asked[sent_shard[pipe][res_tag[pipe]]] = 1'b1;
-    end
-    if (core_up_cycles >= 16 && !finished && shard_rsp_last !== asked)
-      report_error($sformatf("shard rsp_valid was %b at cycle %0d, expected %b", shard_rsp_last, cycle - 1, asked));
   end
 
   // Bench tasks
