@@ -45,7 +45,7 @@ The admission rules are these, for an operation admitted in cycle a. Insert, del
    * - A configuration write takes no shard and is applied at admission, pipe 0 first.
      - It changes only top registers.
 
-The granted request for each shard is captured in a request register beside that shard (cycle 3), which drives the shard's ``req_`` pins. This register decides nothing. The broadcast from the arbiter to the farthest request register, about 430 um of repeated wire, is the longest path of the top (first estimate 483 ps at SS with derates).
+The granted request for each shard is captured in a request register beside that shard (cycle 3), which drives the shard's ``req_`` pins. This register decides nothing. Its clock gate opens for any request that wants the shard, which is known from the head registers before arbitration, so the late grant reaches only the data inputs. Data taken without a grant is never used, because ``req_valid`` qualifies it. The broadcast from the arbiter to the farthest request register, about 430 um of repeated wire, is the longest path of the top (first estimate 483 ps at SS with derates).
 
 Shard pipeline
 ^^^^^^^^^^^^^^
@@ -320,8 +320,11 @@ M8 and M9 carry power only.
 Clock plan
 ----------
 
-The core clock enters at the centre of the north edge and runs down the middle channel on M7 to the centre of the spine (about 122 um, first estimate). A hand-placed H-tree then spreads it along the spine to a leaf at each shard column (first estimate x = 60, 182, 304 and 426 um from the west edge). Each leaf drives the clock pins of the shard above and the shard below and the spine logic nearby. The clock of the top's flops is delayed at each leaf so that it arrives close to the clock of the shards' registers, which sit behind the shard's internal tree.
+The core clock enters at the centre of the north edge. A buffer under the pin drives two roots, one for the shards and one for the top's registers, so that a delay at one root leaves the other alone.
 
+The shard root feeds a hand-placed H-tree. Its centre buffer sits at the middle of the spine, a branch buffer between each pair of shard columns, and a leaf buffer on the spine in each column (x = 54.3, 158.8, 263.3 and 367.9 um). Each leaf drives the clock pins of the shard above and the shard below it. Every level runs the same distance, so the eight shard pins see the clock within a few picoseconds of each other.
+
+The top's registers get a tree of their own from the second root, built by the tree builder in LVT buffers with the clock wires estimated on M5. Before the tree is built, each clock gate is cloned so that every copy drives at most 16 registers and sits among them. A gate that drives a whole register bank would otherwise see the clock a buffer tree ahead of its registers, which leaves its enable path about 100 ps short. After the tree is built, a buffer is put after the driver of each leaf net that is more than 60 ps ahead of the latest top register and clocks only registers. The top's root and the shard root are then balanced with buffers at the root of the earlier side until the mean arrival at the top's registers is within 10 ps of the shard pin plus the shard's own mean insertion delay. A clock gate whose enable still misses after the first timing repair gets a buffer ahead of its clock pin, as long as its registers stay inside the latest arrival.
 ===========================================================  ==========================
 Segment                                                      Budget at SS, with derates
 ===========================================================  ==========================

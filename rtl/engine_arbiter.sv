@@ -14,6 +14,7 @@ module engine_arbiter
   output logic [1:0]                       grant,
   output logic                             prom_take,
   output logic [SHARDS-1:0]                age_take,
+  output logic [SHARDS-1:0]                wanted,
   output logic [1:0][SHARDS-1:0]           select_pipe,
   output logic [SHARDS-1:0]                select_prom,
   output logic                             adm_valid,
@@ -32,7 +33,6 @@ module engine_arbiter
   logic [SHARDS-1:0]              busy;
   logic [SHARDS-1:0]              rmw_recent;
   logic [SHARDS-1:0]              rmw_admit;
-  logic [SHARDS-1:0]              wanted;
   logic [1:0][SHARDS-1:0]         pipe_target;
   logic [SHARDS-1:0]              prom_target;
   logic [1:0]                     pipe_on_prom;

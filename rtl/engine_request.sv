@@ -10,6 +10,7 @@ module engine_request
   input  logic [1:0]                                select_pipe,
   input  logic                                      select_prom,
   input  logic                                      select_age,
+  input  logic                                      want,
   input  logic [1:0][1:0]                           pipe_op,
   input  logic [1:0][HASH_BITS-1:HASH_INDEX_LSB]    pipe_hash,
   input  logic [1:0][BACKEND_BITS-1:0]              pipe_backend,
@@ -28,6 +29,13 @@ module engine_request
 
   assign load = (|select_pipe) | select_prom | select_age;
 
+  // Check that the gate is open for every grant
+  always_ff @(posedge clk) begin
+    if (rst_n && load) begin
+      assert (want);
+    end
+  end
+
   // Mark a granted request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -38,9 +46,11 @@ module engine_request
   end
 
   // Capture the granted request
+  // The gate opens for any request that wants this shard, which is known before arbitration, so the late grant
+  // reaches only the data. Data taken without a grant is never used, since req_valid qualifies it.
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (want),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );

@@ -79,6 +79,7 @@ module flow_engine
   logic [1:0]                    cut_grant;
   logic [1:0][CONFIG_BITS-1:0]   config_bus;
   logic [SHARDS-1:0]             sweep_active;
+  logic [SHARDS-1:0]             wanted;
   logic [SHARDS-1:0][INDEX_BITS-1:0] age_index;
 
   // Shard requests and responses
@@ -173,6 +174,7 @@ module flow_engine
     .grant        (grant),
     .prom_take    (prom_take),
     .age_take     (age_take),
+    .wanted       (wanted),
     .select_pipe  (select_pipe),
     .select_prom  (select_prom),
     .adm_valid    (adm_valid),
@@ -214,6 +216,7 @@ module flow_engine
     .select_pipe  ({select_pipe[1][0], select_pipe[0][0]}),
     .select_prom  (select_prom[0]),
     .select_age   (age_take[0]),
+    .want         (wanted[0] | sweep_active[0]),
     .pipe_op      (head_op),
     .pipe_hash    ({head_hash[1][HASH_BITS-1:HASH_INDEX_LSB], head_hash[0][HASH_BITS-1:HASH_INDEX_LSB]}),
     .pipe_backend (head_backend),
@@ -234,6 +237,7 @@ module flow_engine
     .select_pipe  ({select_pipe[1][1], select_pipe[0][1]}),
     .select_prom  (select_prom[1]),
     .select_age   (age_take[1]),
+    .want         (wanted[1] | sweep_active[1]),
     .pipe_op      (head_op),
     .pipe_hash    ({head_hash[1][HASH_BITS-1:HASH_INDEX_LSB], head_hash[0][HASH_BITS-1:HASH_INDEX_LSB]}),
     .pipe_backend (head_backend),
@@ -254,6 +258,7 @@ module flow_engine
     .select_pipe  ({select_pipe[1][2], select_pipe[0][2]}),
     .select_prom  (select_prom[2]),
     .select_age   (age_take[2]),
+    .want         (wanted[2] | sweep_active[2]),
     .pipe_op      (head_op),
     .pipe_hash    ({head_hash[1][HASH_BITS-1:HASH_INDEX_LSB], head_hash[0][HASH_BITS-1:HASH_INDEX_LSB]}),
     .pipe_backend (head_backend),
@@ -274,6 +279,7 @@ module flow_engine
     .select_pipe  ({select_pipe[1][3], select_pipe[0][3]}),
     .select_prom  (select_prom[3]),
     .select_age   (age_take[3]),
+    .want         (wanted[3] | sweep_active[3]),
     .pipe_op      (head_op),
     .pipe_hash    ({head_hash[1][HASH_BITS-1:HASH_INDEX_LSB], head_hash[0][HASH_BITS-1:HASH_INDEX_LSB]}),
     .pipe_backend (head_backend),
@@ -294,6 +300,7 @@ module flow_engine
     .select_pipe  ({select_pipe[1][4], select_pipe[0][4]}),
     .select_prom  (select_prom[4]),
     .select_age   (age_take[4]),
+    .want         (wanted[4] | sweep_active[4]),
     .pipe_op      (head_op),
     .pipe_hash    ({head_hash[1][HASH_BITS-1:HASH_INDEX_LSB], head_hash[0][HASH_BITS-1:HASH_INDEX_LSB]}),
     .pipe_backend (head_backend),
@@ -314,6 +321,7 @@ module flow_engine
     .select_pipe  ({select_pipe[1][5], select_pipe[0][5]}),
     .select_prom  (select_prom[5]),
     .select_age   (age_take[5]),
+    .want         (wanted[5] | sweep_active[5]),
     .pipe_op      (head_op),
     .pipe_hash    ({head_hash[1][HASH_BITS-1:HASH_INDEX_LSB], head_hash[0][HASH_BITS-1:HASH_INDEX_LSB]}),
     .pipe_backend (head_backend),
@@ -334,6 +342,7 @@ module flow_engine
     .select_pipe  ({select_pipe[1][6], select_pipe[0][6]}),
     .select_prom  (select_prom[6]),
     .select_age   (age_take[6]),
+    .want         (wanted[6] | sweep_active[6]),
     .pipe_op      (head_op),
     .pipe_hash    ({head_hash[1][HASH_BITS-1:HASH_INDEX_LSB], head_hash[0][HASH_BITS-1:HASH_INDEX_LSB]}),
     .pipe_backend (head_backend),
@@ -354,6 +363,7 @@ module flow_engine
     .select_pipe  ({select_pipe[1][7], select_pipe[0][7]}),
     .select_prom  (select_prom[7]),
     .select_age   (age_take[7]),
+    .want         (wanted[7] | sweep_active[7]),
     .pipe_op      (head_op),
     .pipe_hash    ({head_hash[1][HASH_BITS-1:HASH_INDEX_LSB], head_hash[0][HASH_BITS-1:HASH_INDEX_LSB]}),
     .pipe_backend (head_backend),
