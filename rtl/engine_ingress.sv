@@ -38,6 +38,8 @@ module engine_ingress
   logic     ingress_load;
   logic     skid_load;
   logic     head_load;
+  logic     ingress_open;
+  logic     skid_open;
   logic     ingress_valid_next;
   logic     skid_valid_next;
   request_t arrival;
@@ -66,6 +68,8 @@ module engine_ingress
   assign skid_load = accept & ~advance & ingress_valid;
   assign skid_valid_next = skid_valid ? ~advance : skid_load;
   assign head_load = advance & ingress_valid;
+  assign ingress_open = skid_valid | accept;
+  assign skid_open = accept & ingress_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,26 +86,33 @@ module engine_ingress
   end
 
   // Capture arrivals
+  // Each gate opens on a condition known without the grant, and the grant only picks between the new value and the
+  // held one at the register's input. The grant comes late from the arbiter, and a gate sees the clock ahead of its
+  // registers.
   clock_gate u_ingress_gate (
     .clk         (clk),
-    .enable      (ingress_load),
+    .enable      (ingress_open),
     .test_enable (scan_en),
     .gated_clk   (ingress_clk)
   );
 
   always_ff @(posedge ingress_clk) begin
-    ingress_q <= skid_valid ? skid_q : arrival;
+    if (ingress_load) begin
+      ingress_q <= skid_valid ? skid_q : arrival;
+    end
   end
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_open),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_q <= arrival;
+    if (skid_load) begin
+      skid_q <= arrival;
+    end
   end
 
   // Hash the ingress key
@@ -114,19 +125,21 @@ module engine_ingress
   // A configuration write carries its address and data (key[39:0]) in place of the hash.
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (ingress_valid),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_op <= ingress_q.op;
-    head_backend <= ingress_q.backend;
-    head_tag <= ingress_q.tag;
-    if (ingress_q.op == ING_CONFIG) begin
-      head_hash <= {{(HASH_BITS-CONFIG_BITS){1'b0}}, ingress_q.key[CONFIG_BITS-1:0]};
-    end else begin
-      head_hash <= key_hash;
+    if (head_load) begin
+      head_op <= ingress_q.op;
+      head_backend <= ingress_q.backend;
+      head_tag <= ingress_q.tag;
+      if (ingress_q.op == ING_CONFIG) begin
+        head_hash <= {{(HASH_BITS-CONFIG_BITS){1'b0}}, ingress_q.key[CONFIG_BITS-1:0]};
+      end else begin
+        head_hash <= key_hash;
+      end
     end
   end
 

@@ -1,5 +1,5 @@
 # Flow engine sign-off
-include = "signoff/flow_engine.limits.toml"
+include = ["signoff/flow_engine.limits.toml", "signoff/flow_engine.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -25,9 +25,9 @@ model = ["models/fakeram7_128x64.sv"]
 # Hardened shard partition
 [[macro]]
 name = "flow_shard"
-lef = "build/flow_engine/shard/flow_shard.lef"
+lef = "build/flow_shard/views/flow_shard.lef"
 gds = "build/flow_shard/final.gds"
-lib = { slow = "build/flow_engine/shard/flow_shard_slow.lib", typical = "build/flow_engine/shard/flow_shard_typical.lib", fast = "build/flow_engine/shard/flow_shard_fast.lib" }
+lib = { slow = "build/flow_shard/views/flow_shard_slow.lib", typical = "build/flow_shard/views/flow_shard_typical.lib", fast = "build/flow_shard/views/flow_shard_fast.lib" }
 report = "build/signoff/flow_shard/report.json"
 
 # Modes from one constraint source
@@ -48,8 +48,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds scan_en at 0"
 
-# Host reset and the DMA handshakes cross into the core clock
+# Crossings between the core and host clocks
+# host_rst_n is a synchronous input of the host domain, timed against host_clk, so it is no crossing of its own.
 [[crossing]]
 scheme = "synchroniser"
-from = ["host_rst_n"]
-reason = "the host reset is seen in the core domain through a two-flop synchronizer"
+from = ["u_host.u_in_fifo.read_gray", "u_host.u_in_fifo.read_pointer[3]", "u_host.u_in_fifo.write_gray",
+        "u_host.u_in_fifo.write_pointer[3]", "u_host.u_out_fifo.read_gray", "u_host.u_out_fifo.read_pointer[3]",
+        "u_host.u_out_fifo.write_gray", "u_host.u_out_fifo.write_pointer[3]", "u_host.u_link.core_up",
+        "u_host.u_link.host_idle", "u_host.u_link.host_up", "u_host.u_link.host_reset"]
+reason = "Gray-coded FIFO pointers and the link handshake bits, each through the two-flop sync_bit wrapper"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_out_fifo.g_word[*].word"]
+to = ["u_host.u_out_fifo.read_data"]
+reason = "an outbound FIFO word is read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_in_fifo.g_word[*].word"]
+to = ["u_host.u_in_fifo.read_data"]
+reason = "an inbound FIFO word is read only behind the synchronized write pointer"
