@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export ROOT := $(CURDIR)
 export BUILD := $(CURDIR)/build
 
-.PHONY: all kit model ci signoff views clean-signoff
+.PHONY: all kit model ci signoff views
 
 all: views
 
@@ -19,6 +19,13 @@ model:
 # continuous integration
 ci:
 	bash scripts/ci.sh
+
+# hand-off views of both levels
+views: shard engine
+
+# every level from a clean checkout to GDS, then sign-off and the project's checks
+signoff:
+	bash scripts/signoff.sh
 
 # shard through global placement, as CI takes it
 .PHONY: place-shard-global

@@ -69,7 +69,11 @@ if {$mode eq "shift"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written with TIMING_VIEW set and no drivers, since write_timing_model would count the clock
+# driver into every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Budgets against the mean clock arrival

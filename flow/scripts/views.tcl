@@ -41,5 +41,6 @@ puts "views: wrote $views/flow_shard_$corner.lib"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/flow_shard.lef
     file copy -force $::env(SHARD_DIR)/final.v $views/flow_shard.v
-    puts "views: wrote $views/flow_shard.lef and $views/flow_shard.v"
+    file copy -force $::env(SDC_FILE) $views/flow_shard.sdc
+    puts "views: wrote $views/flow_shard.lef, $views/flow_shard.v and $views/flow_shard.sdc"
 }

@@ -1,0 +1,31 @@
+# Top detailed routing
+
+read_db $::env(ENGINE_DIR)/5_grt.odb
+source [file join [file dirname [info script]] libraries.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+
+# Route within the global routes, on the layers that the settings give
+detailed_route \
+  -output_drc $::env(ENGINE_DIR)/logs/drt_violations.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# Check antennas and opens
+check_antennas -report_file $::env(ENGINE_DIR)/logs/drt_antennas.rpt
+if {![design_is_routed]} {
+  error "drt: some nets are not routed"
+}
+
+# Count the router's remaining markers
+set report $::env(ENGINE_DIR)/logs/drt_violations.rpt
+if {![file exists $report]} {
+  error "drt: the router wrote no violation report"
+}
+set violations [regexp -all -line {^\s*violation type:} [read [open $report]]]
+puts "drt: $violations violations left"
+if {$violations} {
+  error "drt: $violations violations left after detailed routing"
+}
+
+write_db $::env(ENGINE_DIR)/6_route.odb
