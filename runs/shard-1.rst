@@ -63,3 +63,8 @@ What failed or was not checked
 The insertion delay misses the shard's 200 ps share of the clock budget by about 9 ps at its latest sink, though the mean (194 ps) is within it. With the 330 ps trunk budget the latest shard sink is still 56 ps inside the 595 ps limit, but the figure must be confirmed by flat timing at the top, which has not been run. Detailed routing took 22 to 27 minutes of the 35 to 40 for the chain. The three SPEF views are one extraction, because the kit has one set of extraction rules. SRAM timing and power rest on the macro's typical-only view and are estimates. The ``record`` check stays open until a run with ``--record`` writes the shard's row of sign-off figures. Utilization after routing is 55.8%, against the 52% at which the core was sized, and the hold buffers are most of the difference. Antennas are not judged, because the kit has no antenna rules.
 
 Each check that these stages add was seen to fail on a bad input. The router count stopped on a report with two markers (``drt: 2 violations left after detailed routing``). The fill check, run with the fillers withheld, stopped on ``fill: 200543 sites left empty``. The GDS stream, given a kit whose SLVT library was replaced by the RVT one, stopped on ``stream: 47 faulty cells``.
+
+Sign-off record
+---------------
+
+The same layout was judged again by ``signoff run signoff/flow_shard.toml`` with the RTL of commit 79282fd, after the bench's check of every shard's ``rsp_valid`` had moved into the top's RTL as an assertion. The run gave SIGNOFF PASS with 28 checks passed, and its figures stand in ``runs/signoff.csv``. A run before it, with the first form of that assertion, failed gatesim from one random start (``seed2``), because a shard held random state for a few cycles into the top's reset while the assertion was already armed. The assertion now waits six cycles after each reset.

@@ -3,3 +3,6 @@ trial-synthesis,6c646fa,synthesis,,,,,,"shard 6,495 cells, 3,624 um2; top 29,029
 shard-place-1,6c646fa,detailed placement,+133.8,0,+0.8 (ideal clocks),,,"core 91.85 x 79.92 um, 53.0%",shard-place-1.rst
 engine-place-1,a56e3e1,detailed placement,-28.5 (estimate),-29.0,,,,"die 416.7 x 208.2 um",engine-place-1.rst
 shard-1,1b3a887,GDS and whole sign-off (OPEN: record only),+36.3 (sign-off),0,+14.0 (FF),0,0,"utilization 55.8%, 10,049 cells",shard-1.rst
+shard-signoff-1,79282fd,whole sign-off (SIGNOFF PASS),+36.3 (sign-off),0,+14.0 (FF),0,0,"utilization 55.8%, 10,049 cells",shard-1.rst
+engine-cts-1,12fbabf,clock tree,+1.4 (estimate),0,+2.9 (estimate),,,"522 clock-gate copies, estimated insertion 455 ps, skew 60 ps",engine-cts-1.rst
+engine-grt-1,12fbabf,global routing (stopped),,,,"43,147 at the first pass",,"spine centre congested",engine-grt-1.rst
