@@ -154,6 +154,7 @@ module flow_engine_tb;
   longint first_handshake [2] = '{-1, -1};
   longint core_release = -1;
   record_t dma_log [$];
+  record_t answer_log [$];
   bit log_dma = 0;
 
   // Traffic generator settings
@@ -377,6 +378,7 @@ module flow_engine_tb;
 
   always @(posedge host_clk) begin
     if (log_dma && dma_out_valid && dma_out_ready) dma_log.push_back(dma_out_data);
+    if (log_dma && dma_in_valid && dma_in_ready) answer_log.push_back(dma_in_data);
   end
 
   // Bench tasks
@@ -1076,6 +1078,174 @@ module flow_engine_tb;
     $display("%0d reads, %0d promotions", u_scoreboard.reads_started, u_scoreboard.promotions_applied);
   endtask
 
+  // Waits for the demotion of a flow on dma_out and returns it, or 0
+  task automatic wait_demotion(hash_t flow_hash, string step, output record_t record);
+    longint start;
+    bit seen;
+    start = cycle;
+    seen = 0;
+    record = '0;
+    while (!seen && cycle < start + 2000) begin
+      foreach (dma_log[position]) begin
+        if (!seen && dma_log[position][127:124] == DMA_DEMOTE && dma_log[position][14:12] == flow_hash[2:0] &&
+            dma_log[position][62:47] == fp_of(flow_hash)) begin
+          record = dma_log[position];
+          seen = 1;
+        end
+      end
+      if (!seen) @(posedge clk);
+    end
+    if (!seen) report_error($sformatf("%s: no demotion of %013x reached the host", step, flow_hash));
+  endtask
+
+  // Waits for the host's response to the read of a flow and returns it, or 0
+  task automatic wait_answer(hash_t flow_hash, string step, output record_t response);
+    logic [11:0] read_tag;
+    bit have_tag;
+    bit seen;
+    longint start;
+    start = cycle;
+    have_tag = 0;
+    seen = 0;
+    read_tag = '0;
+    response = '0;
+    while (!seen && cycle < start + 2000) begin
+      foreach (dma_log[position]) begin
+        if (dma_log[position][127:124] == DMA_READ && dma_log[position][62:12] == flow_hash) begin
+          read_tag = dma_log[position][11:0];
+          have_tag = 1;
+        end
+      end
+      foreach (answer_log[position]) begin
+        if (have_tag && !seen && answer_log[position][11:0] == read_tag) begin
+          response = answer_log[position];
+          seen = 1;
+        end
+      end
+      if (!seen) @(posedge clk);
+    end
+    if (!seen) report_error($sformatf("%s: no response to a read of %013x", step, flow_hash));
+  endtask
+
+  // Flow F is demoted from sub-table 0 with backend B1, promoted into sub-table 2, given B2 and
+  // demoted from there after one aging sweep. Ages are equal until the sweep, and an eviction
+  // then takes sub-table 0 slot 0, so only the sweep lets the second demotion leave sub-table 2.
+  task automatic test_demote2();
+    localparam int SHARD = 6;
+    localparam logic [BACKEND_BITS-1:0] FIRST_BACKEND = 12'h1b1;
+    localparam logic [BACKEND_BITS-1:0] SECOND_BACKEND = 12'h2b2;
+    key_t flow;
+    hash_t flow_hash;
+    hash_t member_hash;
+    key_t members [9];
+    logic [BACKEND_BITS-1:0] member_backends [9];
+    record_t record;
+    record_t response;
+    logic [28:0] place;
+    int first_sub;
+    int second_sub;
+    longint boundary;
+    logic [TAG_BITS-1:0] tag;
+    logic hit;
+    logic [BACKEND_BITS-1:0] backend;
+    logic [1:0] status;
+
+    reset_both();
+    config_write(0, CFG_CONTROL, 32'd1);
+    send(0, ING_CONFIG, config_key(CFG_EPOCH, EPOCH_MIN), '0, cycle, tag);
+    wait_result(0, tag, hit, backend, status);
+    boundary = result_at[0][tag] - RESULT_DELAY + longint'(EPOCH_MIN);
+    log_dma = 1;
+
+    // fill the set: F in sub-table 0 slot 0, members 0 to 2 in slot 0 of sub-tables 1 to 3, members 3 to 6 in slot 1
+    $display("flow F with backend %03x and seven more flows on one set of shard %0d buckets", FIRST_BACKEND, SHARD);
+    flow = flow_key(SHARD, -1, -1, -1, -1, flow_hash);
+    request_now(0, ING_INSERT, flow, FIRST_BACKEND, hit, backend, status);
+    /*verilator unroll_disable*/
+    for (int number = 0; number < 9; number++) begin
+      members[number] = flow_key(SHARD, index_of(flow_hash, 0), index_of(flow_hash, 1), index_of(flow_hash, 2),
+                                 index_of(flow_hash, 3), member_hash);
+      member_backends[number] = random_backend();
+    end
+    /*verilator unroll_disable*/
+    for (int number = 0; number < 7; number++) begin
+      request_now(number % 2, ING_INSERT, members[number], member_backends[number], hit, backend, status);
+      check(status == STATUS_NONE, $sformatf("member %0d evicted a flow from a set with free slots", number));
+    end
+
+    // evict F with member 7, which takes sub-table 0 slot 0
+    $display("first demotion: member 7 evicts F");
+    dma_log.delete();
+    request_now(1, ING_INSERT, members[7], member_backends[7], hit, backend, status);
+    check(status == STATUS_EVICTED, $sformatf("insert into the full set gave status %0d, not an eviction", status));
+    wait_demotion(flow_hash, "first demotion", record);
+    first_sub = int'(record[65:64]);
+    check(record === demotion_record(SHARD, 0, index_of(flow_hash, 0), fp_of(flow_hash), FIRST_BACKEND),
+          $sformatf("first demotion: %s, expected sub-table 0 backend %03x", record_text(record), FIRST_BACKEND));
+
+    // free sub-table 2 slot 0, so that the promotion lands in the emptiest bucket
+    $display("lookup of F after member 1 leaves sub-table 2: the host answers and F is promoted");
+    request_now(0, ING_DELETE, members[1], '0, hit, backend, status);
+    dma_log.delete();
+    answer_log.delete();
+    expect_lookup(1, flow, 0, 0, STATUS_READ, "lookup after the first demotion");
+    wait_answer(flow_hash, "first promotion", response);
+    check(response[12] === 1'b1 && response[24:13] === FIRST_BACKEND,
+          $sformatf("first promotion: host answered found %0d backend %03x, expected %03x", response[12],
+                    response[24:13], FIRST_BACKEND));
+    wait_idle(3000);
+    expect_lookup(0, flow, 1, FIRST_BACKEND, STATUS_NONE, "F promoted");
+
+    // rewrite F in place with the second backend
+    $display("F written again with backend %03x", SECOND_BACKEND);
+    request_now(1, ING_INSERT, flow, SECOND_BACKEND, hit, backend, status);
+    check({hit, backend, status} === {1'b1, FIRST_BACKEND, STATUS_NONE},
+          $sformatf("insert of F with %03x gave hit %0d backend %03x status %0d", SECOND_BACKEND, hit, backend, status));
+
+    // age every entry of the set to 1
+    $display("waiting for the aging sweep at cycle %0d", boundary);
+    while (cycle < boundary + 1500) @(posedge clk);
+    u_scoreboard.sweep_now();
+
+    // write sub-tables 0 and 1 again, which leaves F in sub-table 2 slot 0 first among the oldest
+    $display("second demotion: sub-tables 0 and 1 written again, member 8 evicts F");
+    request_now(0, ING_INSERT, members[7], member_backends[7], hit, backend, status);
+    request_now(1, ING_INSERT, members[3], member_backends[3], hit, backend, status);
+    request_now(0, ING_INSERT, members[0], member_backends[0], hit, backend, status);
+    request_now(1, ING_INSERT, members[4], member_backends[4], hit, backend, status);
+    dma_log.delete();
+    request_now(0, ING_INSERT, members[8], member_backends[8], hit, backend, status);
+    check(status == STATUS_EVICTED, $sformatf("insert into the aged set gave status %0d, not an eviction", status));
+    wait_demotion(flow_hash, "second demotion", record);
+    second_sub = int'(record[65:64]);
+    check(record === demotion_record(SHARD, 2, index_of(flow_hash, 2), fp_of(flow_hash), SECOND_BACKEND),
+          $sformatf("second demotion: %s, expected sub-table 2 backend %03x", record_text(record), SECOND_BACKEND));
+    check(second_sub != first_sub, $sformatf("both demotions of F left sub-table %0d", first_sub));
+    $display("F demoted from sub-table %0d, then from sub-table %0d", first_sub, second_sub);
+
+    // look F up again: the copy filed last must come back
+    $display("lookup of F after the second demotion");
+    dma_log.delete();
+    answer_log.delete();
+    expect_lookup(0, flow, 0, 0, STATUS_READ, "lookup after the second demotion");
+    wait_answer(flow_hash, "second promotion", response);
+    check(response[12] === 1'b1 && response[24:13] === SECOND_BACKEND,
+          $sformatf("second promotion: host answered found %0d backend %03x, the copy filed last holds %03x",
+                    response[12], response[24:13], SECOND_BACKEND));
+    wait_idle(3000);
+    expect_lookup(1, flow, 1, SECOND_BACKEND, STATUS_NONE, "F promoted from the copy filed last");
+
+    // the host keeps both copies
+    place = u_host.location(SHARD, first_sub, index_of(flow_hash, first_sub), fp_of(flow_hash));
+    check(u_host.flows.exists(place) && u_host.flows[place] === FIRST_BACKEND,
+          $sformatf("host copy in sub-table %0d lost or changed", first_sub));
+    place = u_host.location(SHARD, second_sub, index_of(flow_hash, second_sub), fp_of(flow_hash));
+    check(u_host.flows.exists(place) && u_host.flows[place] === SECOND_BACKEND,
+          $sformatf("host copy in sub-table %0d lost or changed", second_sub));
+    log_dma = 0;
+    wait_idle(2000);
+  endtask
+
   task automatic test_dmastall();
     key_t key;
     hash_t flow_hash;
@@ -1535,6 +1705,7 @@ module flow_engine_tb;
       "allmiss": test_allmiss();
       "bucket": test_bucket();
       "tracker": test_tracker();
+      "demote2": test_demote2();
       "dmastall": test_dmastall();
       "corereset": test_corereset();
       "hostreset": test_hostreset();
