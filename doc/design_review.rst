@@ -114,7 +114,7 @@ Review of the host protocol and aging
      - A flow is demoted from sub-table 0 with backend B1, inserted again with B2 into sub-table 1 and demoted from there. The host holds two copies, and a read answered from the first location that holds one returns B1.
      - high
      - The host answers with the copy that it filed last and keeps its copies when it answers (Flow engine interface, "Records to the host").
-     - Message model (ownership), whose first version found this case.
+     - Message model (ownership), whose first version found this case, and the bench run ``demote2``.
    * - R18
      - With every lookup missing, the tracker offers the lowest responded entry first, and entries with high indices wait hundreds of cycles for promotion while low entries keep cycling.
      - low
