@@ -27,6 +27,16 @@ Diagnosis
 
 The top's signal wires can run horizontally only in the spine, since the shards block M1 to M6 and M7 runs vertically. Every request bus to the eastern shards, every record bus into the host subsystem and the host subsystem's own wiring cross that part of the spine. The layers are used to a third on average, so the die has room, but the placer's density target packs the middle of the spine and leaves its east end empty.
 
-The next run places with a density of 0.45 and routability-driven placement, which spreads the spine's logic over its whole length and inflates cells where the router's estimate is congested. A taller spine would need a new shard outline and is held back until that run is judged.
+A second placement tested that reading. It placed with a density of 0.45 and routability-driven placement (``-routability_driven``), which spread the spine's logic over its whole length. Both placed databases were then routed globally in the same way, without pin access or extra iterations:
+
+=============================================  ============  ==========================
+Figure                                         Density 0.60  Density 0.45, routability
+=============================================  ============  ==========================
+Overflow at the first pass, placed database    39,880        45,539
+Peak overflow in a 2 um bin                    638           100
+Setup WNS after placement                      -8.5 ps       -122.2 ps
+=============================================  ============  ==========================
+
+The spread placement lowered the peak but not the total, and the overflow stayed in the same part of the spine, so the packing is not the cause. The demand comes from the buses that cross the spine centre: the request buses to the eastern shards, the record buses from all shards into the host subsystem, and the host subsystem's own words. Timing also lost 114 ps, so the placement script was left at 0.60. The fix must take horizontal wires out of the spine centre. Two ways are open: let the shard leave M6 to the top (its limit is M1 to M6, so it may use fewer layers), which gives the top horizontal tracks over every shard, or make the spine taller with a new shard outline.
 
 Not run: detailed routing, fill, the GDS and the top's sign-off run.

@@ -6,3 +6,4 @@ shard-1,1b3a887,GDS and whole sign-off (OPEN: record only),+36.3 (sign-off),0,+1
 shard-signoff-1,79282fd,whole sign-off (SIGNOFF PASS),+36.3 (sign-off),0,+14.0 (FF),0,0,"utilization 55.8%, 10,049 cells",shard-1.rst
 engine-cts-1,12fbabf,clock tree,+1.4 (estimate),0,+2.9 (estimate),,,"522 clock-gate copies, estimated insertion 455 ps, skew 60 ps",engine-cts-1.rst
 engine-grt-1,12fbabf,global routing (stopped),,,,"43,147 at the first pass",,"spine centre congested",engine-grt-1.rst
+engine-grt-1b,12fbabf,detailed placement and a global routing estimate,-122.2,-1553.1,,"45,539 at the first pass (39,880 for the density-0.60 placement)",,"density 0.45, routability-driven; not kept",engine-grt-1.rst
