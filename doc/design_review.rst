@@ -121,3 +121,33 @@ Review of the host protocol and aging
      - None yet. The capacity of the tracker is reduced but no rule is broken, so the interface states that the wait has no bound. An oldest-first choice would bound it.
      - ``allmiss`` run (1,823 lookups a kilocycle with the reduced capacity).
 
+
+Review of the floorplan change
+------------------------------
+
+The top's first global routing overflowed in the 35.9 um spine (run engine-grt-1), so the shard was made a quarter wider than tall, sized for 52% utilization after routing, and kept off M6 for signals north of its macros so that the top can route over it there. The change was reviewed in the same way. The review recomputed the shard area at 52% (7,867 um2 for a core of 99.198 x 79.380 um), the die (446.1 x 223.0 um, 2:1), the 11.83 um channels, the spine of about 51.8 um, the shard pin pitch on the north edge, the longest spine wires (about 412 um to the farthest request register, about 350 ps from a shard's result pins to the east port against the 600 ps output budget), the core trunk (about 305 um, an estimated 237 ps against 330 ps) and the bump tiles, and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The committed feed points for the drop analysis belong to the 416.7 x 208.2 um die (10 x 5 bump tiles). The new die has 11 x 5 tiles at other positions, so the top's power grid stage stops at its comparison with the committed copy.
+     - low
+     - The feed points are written again by the power grid stage of the new die and committed with it.
+     - The power grid stage's comparison, and the top's ``ir`` check.
+   * - R20
+     - The clock plan gave leaf positions for the old column pitch of 104.5 um. At the new pitch of 111.9 um the last leaf moves by about 22 um.
+     - low
+     - The clock plan gives the rule (one leaf in each column, under its shards' clock pins) in place of coordinates. The clock stage finds the positions by query.
+     - The top's clock stage, and the flat insertion delay check.
+   * - R21
+     - A supply strap pair on M6 blocks 0.848 um with its spacing, 13.25 of the 33.75 tracks in each 2.16 um pitch, so about 61% of M6 over the shard's band is free, not two thirds.
+     - low
+     - The specification gives 60%, about 330 tracks across the band of each shard.
+     - The top's global routing record.

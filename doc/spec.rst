@@ -271,9 +271,9 @@ The die has a 2:1 outline. The eight shards stand in two rows of four, and the t
 Sizes
 ^^^^^
 
-A shard of width w and height h is sized from its cell and macro area at 52% utilization. The first estimate is 2,400 um2 of cells and eight macros of 16.72 x 21.6 um (2,890 um2), which needs about 10,170 um2.
+A shard of width w and height h is sized from its cell and macro area at 52% utilization after routing. The first estimate was 2,400 um2 of cells and eight macros of 16.72 x 21.6 um (2,890 um2), which needs about 10,170 um2. Synthesis gives 924 um2 of cells with their scan flops, and the clock tree, hold buffers and repair add about 30% by the end of routing (1,204 um2 in run shard-1). The core is therefore sized for 1.3 times the synthesized cell area plus the macros, which is about 7,870 um2.
 
-With channels of c = 12 um between shard columns and a margin of m = 5 um around the die, the width is 4w + 3c + 2m. The height is 2h + s + 2m for a spine of height s. Setting the width to twice the height gives a spine of s = 2(w - h) + (3c - 2m)/2 = 2(w - h) + 13 um. A spine of about 45 um for the top's logic, the clock tree and the spine wiring makes the shard about 15% wider than tall.
+With channels of c = 12 um between shard columns and a margin of m = 5 um around the die, the width is 4w + 3c + 2m. The height is 2h + s + 2m for a spine of height s. Setting the width to twice the height gives a spine of s = 2(w - h) + (3c - 2m)/2 = 2(w - h) + 13 um. A shard a quarter wider than tall gives a spine of about 52 um. A first shard only 15% wider than tall gave a spine of 35.9 um, in which the top's horizontal wiring overflowed global routing by 43,147 at the spine centre (run engine-grt-1).
 
 ==============  ====================  =================
 Item            First estimate        Rule
@@ -315,14 +315,14 @@ Shard        M1 to M6            rails on M1, straps up to M6, VDD and VSS pins 
 Top          M1 to M7            straps on M7 over the shards, main mesh on M8 and M9
 ===========  ==================  ===============================================================
 
-M8 and M9 carry power only.
+M8 and M9 carry power only. North of its macros the shard routes no signal on M6 (a routing obstruction from 1.08 um above the macros to its pin edge, about 35.5 um), and its abstract leaves M6 free there. The top routes east to west on M6 over that band of every shard, between the shard's supply straps, which with their spacing leave about 60% of the tracks free, some 330 tracks for each row of shards. Over the macros, where M1 to M4 are taken, the shard keeps M6 for its own horizontal wires, because without it a wire between two macro channels must detour around the macro rows.
 
 Clock plan
 ----------
 
 The core clock enters at the centre of the north edge. A buffer under the pin drives two roots, one for the shards and one for the top's registers, so that a delay at one root leaves the other alone.
 
-The shard root feeds a hand-placed H-tree. Its centre buffer sits at the middle of the spine, a branch buffer between each pair of shard columns, and a leaf buffer on the spine in each column (x = 54.3, 158.8, 263.3 and 367.9 um). Each leaf drives the clock pins of the shard above and the shard below it. Every level runs the same distance, so the eight shard pins see the clock within a few picoseconds of each other.
+The shard root feeds a hand-placed H-tree. Its centre buffer sits at the middle of the spine, a branch buffer between each pair of shard columns, and a leaf buffer on the spine in each column, under the clock pins of that column's shards. Each leaf drives the clock pins of the shard above and the shard below it. Every level runs the same distance, so the eight shard pins see the clock within a few picoseconds of each other.
 
 The top's registers get a tree of their own from the second root, built by the tree builder in LVT buffers with the clock wires estimated on M5. Before the tree is built, each clock gate is cloned so that every copy drives at most 16 registers and sits among them. A gate that drives a whole register bank would otherwise see the clock a buffer tree ahead of its registers, which leaves its enable path about 100 ps short. After the tree is built, a buffer is put after the driver of each leaf net that is more than 60 ps ahead of the latest top register and clocks only registers. The top's root and the shard root are then balanced with buffers at the root of the earlier side until the mean arrival at the top's registers is within 10 ps of the shard pin plus the shard's own mean insertion delay. A clock gate whose enable still misses after the first timing repair gets a buffer ahead of its clock pin, as long as its registers stay inside the latest arrival.
 ===========================================================  ==========================

@@ -10,7 +10,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-SHARD_UTILIZATION_PCT = (50.0, 54.0)
+# The placed shard stays below the 52% target by the clock tree and hold buffers that routing adds
+SHARD_UTILIZATION_PCT = (46.0, 51.0)
 CHANNEL_MAX_UM = 12.0
 MARGIN_MIN_UM = 5.0
 KEEPOUT_MIN_UM = 1.0
@@ -223,7 +224,7 @@ def check_layers(report, database, block, level, top_layer, supply_only):
                     continue
                 if not supply and layer.getRoutingLevel() > limit:
                     problems.append(f"signal net {net.getName()} has a special wire on {layer.getName()}")
-                if supply and supply_only is None and layer.getRoutingLevel() > limit:
+                if supply and layer.getRoutingLevel() > limit and layer.getName() not in (supply_only or ()):
                     problems.append(f"supply net {net.getName()} has a strap on {layer.getName()}")
         wire = net.getWire()
         if wire is not None and not supply:
@@ -346,6 +347,20 @@ def check_shard(report, odb, path):
         if near:
             problems.append(f"{inst.getName()}: {len(near)} rows within {KEEPOUT_MIN_UM} um")
     report.check("shard keep-outs", problems, f"no row within {KEEPOUT_MIN_UM} um of a macro")
+
+    # M6 band left to the top
+    macro_top = max(box_um(block, inst.getBBox())[3] for inst in macros)
+    bands = [box_um(block, obstruction.getBBox()) for obstruction in block.getObstructions()
+             if obstruction.getBBox().getTechLayer().getName() == "M6"]
+    problems = []
+    if len(bands) != 1:
+        problems.append(f"{len(bands)} M6 obstructions, expected one north of the macros")
+    else:
+        band = bands[0]
+        if band[1] < macro_top or abs(band[3] - die[3]) > 1e-3 or band[0] > die[0] or band[2] < die[2]:
+            problems.append(f"M6 obstruction {band} does not span the die north of the macros (top {macro_top:.3f} um)")
+    report.check("shard M6 band", problems,
+                 f"M6 blocked from y = {bands[0][1]:.3f} um to the pin edge" if len(bands) == 1 else "")
 
     check_scan(report, block, "shard", [(index, None) for index in range(SHARD_CHAINS)])
     check_layers(report, database, block, "shard", SHARD_TOP_LAYER, None)

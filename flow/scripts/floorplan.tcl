@@ -41,15 +41,19 @@ if {[llength $macros] != 8} {
     error "floorplan: expected 8 SRAM macros, found [llength $macros]"
 }
 
-# Size the core for 52% utilization, 15% wider than tall
+# Size the core for 52% utilization after routing, a quarter wider than tall
+# The clock tree, hold buffers and repair add about 30% to the synthesized cell area by the end of routing. The wide
+# outline gives the top a spine of about 50 um.
+set growth 1.30
+set aspect 1.25
 set sram [[lindex $macros 0] getMaster]
 set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set site 0.054
 set row 0.270
 set channel 9.72
-set core_area [expr {($cell_area + $macro_area) / 0.52}]
-set core_width [expr {sqrt($core_area * 1.15)}]
+set core_area [expr {($cell_area * $growth + $macro_area) / 0.52}]
+set core_width [expr {sqrt($core_area * $aspect)}]
 
 # Keep room for both sub-table pairs and a middle gap of at least 5.4 um
 set pair_width [expr {2 * $sram_width + $channel}]

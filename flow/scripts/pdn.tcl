@@ -44,4 +44,18 @@ if {$open} {
     error "pdn: $open supply pins are not connected"
 }
 
+# Block M6 north of the macros
+# The top routes east to west on M6 over the shard's logic, between the supply straps. Over the macros, which take
+# M1 to M4, the shard keeps M6 for its own horizontal wires.
+set macro_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+    }
+}
+set die [$block getDieArea]
+set band_bottom [expr {$macro_top + [ord::microns_to_dbu 1.08]}]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] [$die xMin] $band_bottom [$die xMax] [$die yMax]
+puts [format "pdn: M6 left to the top above y = %.3f um" [ord::dbu_to_microns $band_bottom]]
+
 write_db $::env(SHARD_DIR)/3_pdn.odb
