@@ -7,3 +7,6 @@ shard-signoff-1,79282fd,whole sign-off (SIGNOFF PASS),+36.3 (sign-off),0,+14.0 (
 engine-cts-1,12fbabf,clock tree,+1.4 (estimate),0,+2.9 (estimate),,,"522 clock-gate copies, estimated insertion 455 ps, skew 60 ps",engine-cts-1.rst
 engine-grt-1,12fbabf,global routing (stopped),,,,"43,147 at the first pass",,"spine centre congested",engine-grt-1.rst
 engine-grt-1b,12fbabf,detailed placement and a global routing estimate,-122.2,-1553.1,,"45,539 at the first pass (39,880 for the density-0.60 placement)",,"density 0.45, routability-driven; not kept",engine-grt-1.rst
+shard-2a,e4a85d4 with signals on M1 to M5 (not kept),global routing (stopped in hold repair),+80.7 (before repair),0,-28.7 (second round),0,,"core 99.20 x 79.38 um, signals on M1 to M5",shard-2.rst
+shard-2b,5a7afd8,whole sign-off (FAIL: ir),+62.4 (sign-off),0,+13.9 (FF),0,0,"utilization 52.0%, 10,081 cells; VSS drop 0.538%",shard-2.rst
+shard-2c,5a7afd8 + M5 pitch,whole sign-off (SIGNOFF PASS),+65.1 (sign-off),0,+13.4 (FF),0,0,"utilization 52.0%, 10,095 cells; VSS drop 0.327%",shard-2.rst

@@ -11,11 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps, with the M6 straps as the shard's supply pins
 # M6 runs at 2.16 um against the kit's 5.4 um, since the top feeds the shard only through these pins and the shard's
-# share of the drop is 0.5%. At 5.4 um the SRAMs alone drew an estimated 0.6%.
+# share of the drop is 0.5%. At 5.4 um the SRAMs alone drew an estimated 0.6%. M5 runs at 2.7 um, because at 5.4 um
+# a sub-table channel can hold a single pair, and the SRAM clock buffer 2.2 um from it dropped 0.54% on its rails.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
