@@ -275,15 +275,15 @@ A shard of width w and height h is sized from its cell and macro area at 52% uti
 
 With channels of c = 12 um between shard columns and a margin of m = 5 um around the die, the width is 4w + 3c + 2m. The height is 2h + s + 2m for a spine of height s. Setting the width to twice the height gives a spine of s = 2(w - h) + (3c - 2m)/2 = 2(w - h) + 13 um. A shard a quarter wider than tall gives a spine of about 52 um. A first shard only 15% wider than tall gave a spine of 35.9 um, in which the top's horizontal wiring overflowed global routing by 43,147 at the spine centre (run engine-grt-1).
 
-==============  ====================  =================
-Item            First estimate        Rule
-==============  ====================  =================
-Shard           110 x 94 um           52% utilization
-Channel         12 um                 at most 12 um
-Margin          5 um
-Spine           45 um                 2(w - h) + 13 um
-Die             486 x 243 um          2:1
-==============  ====================  =================
+=========  ================  ================================  =========================
+Item       First estimate    Built (shard-2c, engine-grt-2)    Rule
+=========  ================  ================================  =========================
+Shard      110 x 94 um       100.06 x 80.46 um                 52% utilization (52.0%)
+Channel    12 um             11.83 um                          at most 12 um
+Margin     5 um              5.18 um
+Spine      45 um             51.73 um                          2(w - h) + 13 um
+Die        486 x 243 um      446.09 x 223.02 um                2:1
+=========  ================  ================================  =========================
 
 The channels between shards hold only clock and repeater buffers, taps and fill.
 

@@ -7,7 +7,7 @@ The top's first global routing overflowed in its 35.9 um spine (run engine-grt-1
 - The core is a quarter wider than tall instead of 15%, which gives the top a spine of 51.8 um.
 - M6 is left to the top over part of each shard, so that the top's wires can run east to west outside the spine.
 
-The floorplan gives ``floorplan: core 99.198 x 79.380 um``, against 91.854 x 79.920 um before. Each attempt below was built by ``make shard`` with 8 threads and judged with ``signoff run signoff/flow_shard.toml -j 6 --record``. The last one (shard-2c, scripts of commit 5a7afd8 with the M5 pitch change committed with this record) gives SIGNOFF PASS.
+The floorplan gives ``floorplan: core 99.198 x 79.380 um``, against 91.854 x 79.920 um before. Each attempt below was built by ``make shard`` with 8 threads and judged with ``signoff run signoff/flow_shard.toml -j 6 --record``. The last one (shard-2c, commit f9a9d62) gives SIGNOFF PASS.
 
 .. image:: pictures/shard-2-routed.png
    :width: 400

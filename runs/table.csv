@@ -9,4 +9,7 @@ engine-grt-1,12fbabf,global routing (stopped),,,,"43,147 at the first pass",,"sp
 engine-grt-1b,12fbabf,detailed placement and a global routing estimate,-122.2,-1553.1,,"45,539 at the first pass (39,880 for the density-0.60 placement)",,"density 0.45, routability-driven; not kept",engine-grt-1.rst
 shard-2a,e4a85d4 with signals on M1 to M5 (not kept),global routing (stopped in hold repair),+80.7 (before repair),0,-28.7 (second round),0,,"core 99.20 x 79.38 um, signals on M1 to M5",shard-2.rst
 shard-2b,5a7afd8,whole sign-off (FAIL: ir),+62.4 (sign-off),0,+13.9 (FF),0,0,"utilization 52.0%, 10,081 cells; VSS drop 0.538%",shard-2.rst
-shard-2c,5a7afd8 + M5 pitch,whole sign-off (SIGNOFF PASS),+65.1 (sign-off),0,+13.4 (FF),0,0,"utilization 52.0%, 10,095 cells; VSS drop 0.327%",shard-2.rst
+shard-2c,f9a9d62,whole sign-off (SIGNOFF PASS),+65.1 (sign-off),0,+13.4 (FF),0,0,"utilization 52.0%, 10,095 cells; VSS drop 0.327%",shard-2.rst
+engine-place-2,5a7afd8,detailed placement,+8.3 (ideal clocks),0,,,,"die 446.1 x 223.0 um, spine 51.7 um",engine-grt-2.rst
+engine-cts-2,5a7afd8,clock tree,-38.0 (estimate on shard-2c views),,+3.9 (estimate),,,"2,063 hold buffers; estimated insertion 498.3 ps, skew 78.0 ps",engine-grt-2.rst
+engine-grt-2,5a7afd8,global routing (stopped in hold repair),-45.1 after setup repair (estimate),-126133.9,-15.7 before repair,"0 (4,925 at the first pass)",,"SLVT 9.4%; 37 chains shift",engine-grt-2.rst

@@ -4,31 +4,33 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views and has its clock trees, but its global routing overflows in the middle of the spine, so it has no routed database, GDS or sign-off run yet. Every open item is listed in `signoff/pending`. RTL freeze has not been declared yet.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees and routes globally without overflow, but it is not routed in detail, so it has no GDS or sign-off run yet. Every open item is listed in `signoff/pending`.
+
+RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
 ## Targets
 
-Figures name the run in `runs/` and its commit. Figures of the top before routing rest on the shard's views and on placement parasitics, and are estimates.
+Figures name the run in `runs/` and its commit. Figures of the top before detailed routing rest on the shard's views and on placement or global-route parasitics, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit 12fbabf |
-| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit 12fbabf |
-| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +36.3 ps routed, sign-off | shard-signoff-1, 79282fd |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +1.4 ps after the clock tree (estimate); not routed | engine-cts-1, 12fbabf |
-| Host clock 2 ns | setup slack at least 0 | met in the same figure as the core clock (estimate) | engine-cts-1 |
-| Hold at SS and FF | slack at least 0 | shard +14.0 ps at FF, sign-off; top +2.9 ps after its tree (estimate) | shard-signoff-1, engine-cts-1 |
-| Core insertion delay | at most 595 ps, skew 100 ps | 455 ps with 60 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-cts-1 |
-| Host insertion delay | at most 350 ps | 230 ps (estimate) | engine-cts-1 |
-| SLVT share | at most 35% of instances | 9.9% of 112,058 cells (top after its tree, eight routed shards) | `make slvt-share`, engine-cts-1 |
-| Shard utilization | 52% | 53.0% placed, 55.8% routed | shard-place-1, shard-1 |
-| Channels between shards | at most 12 um | 11.83 um | engine-place-1 |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6; top not routed | shard-1 |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.29% VDD (estimate, typical-only SRAM power); top not run | shard-1 |
+| Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit f9a9d62 |
+| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit f9a9d62 |
+| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.1 ps routed, sign-off | shard-2c, f9a9d62 |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | -45.1 ps at global routing after repair, four endpoints (estimate); not routed in detail | engine-grt-2, 5a7afd8 |
+| Host clock 2 ns | setup slack at least 0 | +100.9 ps on global-route parasitics before repair (estimate) | engine-grt-2 |
+| Hold at SS and FF | slack at least 0 | shard +13.4 ps at FF, sign-off; top +3.9 ps after its tree (estimate) | shard-2c, engine-cts-2 |
+| Core insertion delay | at most 595 ps, skew 100 ps | 498.3 ps with 78.0 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-cts-2 |
+| Host insertion delay | at most 350 ps | 201 ps at the latest host flop (estimate, clock-stage skew report) | engine-cts-2 |
+| SLVT share | at most 35% of instances | 9.4% of 112,974 cells (top after its tree, eight routed shards) | `scripts/slvt_share.py`, engine-cts-2, shard-2c |
+| Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2c |
+| Channels between shards | at most 12 um | 11.83 um | engine-cts-2 |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed globally on M2 to M7 | shard-2c, engine-grt-2 |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD (estimate, typical-only SRAM power); top not run | shard-2c |
 | No 256x64 macro | none anywhere | none in the trimmed kit, the netlists, the shard's database, GDS and views; the check still fails, since the top's database and GDS do not exist yet | `make kit`, `make no-256x64` |
-| Scan chains | every chain shifts | 37 of 37 chains shift on the top's clock-tree netlist with the routed shard | `make scan-shift`, engine-cts-1 |
-| Shard size | 44,000 cells | 6,487 synthesized | shard-signoff-1 |
-| Top size | 32,000 cells | 29,646 synthesized, with 8 shard boxes | engine-cts-1 |
+| Scan chains | every chain shifts | 37 of 37 chains shift on the top's clock-tree netlist with the routed shard | `scripts/scan_shift.py`, engine-cts-2, shard-2c |
+| Shard size | 44,000 cells | 6,487 synthesized | shard-2c |
+| Top size | 32,000 cells | 29,646 synthesized, with 8 shard boxes | engine-cts-2 |
 
 ## Using the repository
 
