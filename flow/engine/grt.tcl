@@ -13,21 +13,72 @@ estimate_parasitics -global_routing
 puts [format "grt: before repair, setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
-# Repair on routed parasitics and reroute what moved
-# Hold is repaired to 15 ps, since detailed routing and extraction took back about 7 ps in the shard.
+# Repair on routed parasitics
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+
+# Balance the top's tree against the shards on routed clock wires
+# The clock stage balances on clock wires estimated on M5, and the routed trunk reached the shard pins about 57 ps
+# later than that estimate. A buffer after the top's root moves the top's registers later, until they see the clock
+# within 10 ps of the shards' mean arrival.
+set report [read [open $::env(SHARD_REPORT)]]
+if {![regexp {insertion delay from the clk pin, \d+ flop and macro clock pins: min [\d.]+ ps, max [\d.]+ ps, mean ([\d.]+) ps} \
+    $report -> shard_mean]} {
+  error "grt: no insertion delay in $::env(SHARD_REPORT)"
+}
+set block [ord::get_db_block]
+set step_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  set pins [lmap pin [get_pins u_shard*/clk] {get_property $pin arrival_max_rise}]
+  set flops {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match SDFH* [get_property [$pin instance] ref_name]]} continue
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    lappend flops [get_property $pin arrival_max_rise]
+  }
+  set shard_flops [expr {[tcl::mathfunc::max {*}$pins] + $shard_mean}]
+  set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  puts [format "grt: shard flops at %.1f ps on average, top flops at %.1f ps on average" $shard_flops $flop_mean]
+  if {$shard_flops - $flop_mean < 10} break
+
+  # Put one buffer between the top root's driver and its loads
+  set root_net [$block findNet clknet_clk_top_root]
+  set driver [$root_net getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  global_route -start_incremental
+  set buffer [odb::dbInst_create $block $step_master clk_route_delay_$added]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_clk_route_delay_$added]
+  $output setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $output
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  incr added
+}
+puts "grt: $added buffers after the top's clock root"
+
+# Repair setup again after the move
+# repair_design refuses the parasitics once the router has run incrementally (EST-0104), so it runs only above.
+repair_timing -setup -setup_margin 5
+
+# Repair hold on placement parasitics, and reroute what moved
+# On global-route parasitics every hold buffer reroutes the grid at once, which at this size takes minutes a buffer.
+# Hold came out about 20 ps worse on global-route parasitics than on placement ones, so the margin is 25 ps.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 25 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_repair.rpt
-
-# Repair hold once more after the reroute
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_hold.rpt
 check_placement -verbose
 
 # Judge timing here, before detailed routing
@@ -40,4 +91,5 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 
+global_connect
 write_db $::env(ENGINE_DIR)/5_grt.odb
