@@ -27,8 +27,9 @@ Hold is now repaired on placement parasitics, with a margin of 25 ps in place of
 Result
 ------
 
-The third version of the stage (this record's commit) was still repairing setup when this record was written:
+The third version of the stage (commit 069de20) routed as before and was stopped in its first setup repair, 20 minutes in, with no row after the first, so that the session could end between runs. The same repair took 17 minutes in run engine-grt-2. Its starting point on the shard-2c views::
 
-    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -114.095 |  -127728.2 |   -37917.4 |   1656 | u_host.u_tracker.g_entry\[1\].has
+    grt: before repair, setup WNS -114.1 ps, TNS -44131.0 ps; hold WNS -29.1 ps, TNS -2343.5 ps
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -114.095 |  -127728.2 |   -37917.4 |   1656 | u_host.u_tracker.g_entry\[1\].has
 
-Not run: detailed routing and everything after it.
+Not run: the clock balance, hold repair and final timing of this version, detailed routing and everything after it. The clock balance and the EST-0104 stop were seen in the two earlier versions of this run.

@@ -13,4 +13,4 @@ shard-2c,f9a9d62,whole sign-off (SIGNOFF PASS),+65.1 (sign-off),0,+13.4 (FF),0,0
 engine-place-2,5a7afd8,detailed placement,+8.3 (ideal clocks),0,,,,"die 446.1 x 223.0 um, spine 51.7 um",engine-grt-2.rst
 engine-cts-2,5a7afd8,clock tree,-38.0 (estimate on shard-2c views),,+3.9 (estimate),,,"2,063 hold buffers; estimated insertion 498.3 ps, skew 78.0 ps",engine-grt-2.rst
 engine-grt-2,5a7afd8,global routing (stopped in hold repair),-45.1 after setup repair (estimate),-126133.9,-15.7 before repair,"0 (4,925 at the first pass)",,"SLVT 9.4%; 37 chains shift",engine-grt-2.rst
-engine-grt-3,this record,global routing with clock balance (stopped at EST-0104 twice),-114.1 before repair (estimate),-44131.0,-29.1 before repair,0,,"one BUFx6f after the top root balanced 488.9 against 462.3 ps",engine-grt-3.rst
+engine-grt-3,069de20,global routing with clock balance (stopped: EST-0104 twice; then in setup repair),-114.1 before repair (estimate),-44131.0,-29.1 before repair,0,,"one BUFx6f after the top root balanced 488.9 against 462.3 ps",engine-grt-3.rst
