@@ -25,6 +25,8 @@ if {![file exists $report]} {
 set violations [regexp -all -line {^\s*violation type:} [read [open $report]]]
 puts "drt: $violations violations left"
 if {$violations} {
+  # Keep the routed database for diagnosis under another name, so that make does not take it as done
+  write_db $::env(ENGINE_DIR)/6_route.failed.odb
   error "drt: $violations violations left after detailed routing"
 }
 

@@ -13,9 +13,9 @@ estimate_parasitics -global_routing
 puts [format "grt: before repair, setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
-# Repair on routed parasitics
+# Repair slew and capacitance on routed parasitics
+# repair_design refuses the parasitics once the router has run incrementally (EST-0104), so it runs here only.
 repair_design
-repair_timing -setup -setup_margin 5
 
 # Balance the top's tree against the shards on routed clock wires
 # The clock stage balances on clock wires estimated on M5, and the routed trunk reached the shard pins about 57 ps
@@ -67,19 +67,26 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "grt: $added buffers after the top's clock root"
 
-# Repair setup again after the move
-# repair_design refuses the parasitics once the router has run incrementally (EST-0104), so it runs only above.
-repair_timing -setup -setup_margin 5
-
 # Repair hold on placement parasitics, and reroute what moved
 # On global-route parasitics every hold buffer reroutes the grid at once, which at this size takes minutes a buffer.
 # Hold came out about 20 ps worse on global-route parasitics than on placement ones, so the margin is 25 ps.
+# The router must be in its incremental mode before the repair makes any net: legalizing a cell on a net that the
+# router has not seen crashes it (signal 11 in GlobalRouter::addDirtyNet).
+global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 25 -max_buffer_percent 40
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_repair.rpt
 check_placement -verbose
+estimate_parasitics -global_routing
+puts [format "grt: after hold repair, setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+write_db $::env(ENGINE_DIR)/5_grt_hold.odb
+
+# Repair setup on global-route parasitics
+# Each move reroutes its nets, about 1.7 s an iteration here, so the repair is bounded; what it leaves goes to the
+# ECO on the routed database, whose extracted parasitics read better than the router's estimate.
+repair_timing -setup -setup_margin 5 -max_iterations 600
 
 # Judge timing here, before detailed routing
 estimate_parasitics -global_routing
