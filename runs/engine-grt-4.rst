@@ -41,8 +41,8 @@ Cause of the crash: the hold buffers and their nets were made before the router 
 Diagnosis of the setup misses
 -----------------------------
 
-A separate session on the clock-stage database (placement parasitics, 2 threads) gives the worst request-register path as -14.4 ps there. It starts at ``u_host.u_tracker.prom_select[6]`` and runs through 16 cells into ``u_request2.req_index[19]``, but the launching flop sees the clock at 573.5 ps and the capturing flop at 447.4 ps: 126 ps of skew against the path. The launching leaf buffer ``clkbuf_leaf_25_clk_regs`` is fed from ``wire9128``, a buffer that the tree builder's clock-net repair put on a final-level net of the register tree, with 97.2 ps of wire and 294.7 ps of slew at the leaf's input.
+A separate session on the clock-stage database (placement parasitics, with the kit's clock wire estimate, which is higher than the clock stage's M5 figure, 2 threads) gives the worst request-register path as -14.4 ps there. It starts at ``u_host.u_tracker.prom_select[6]`` and runs through 16 cells into ``u_request2.req_index[19]``, but the launching flop sees the clock at 573.5 ps and the capturing flop at 447.4 ps: 126 ps of skew against the path. The launching leaf buffer ``clkbuf_leaf_25_clk_regs`` is fed from ``wire9128``, a buffer that the tree builder's clock-net repair put on a final-level net of the register tree, with 97.2 ps of wire and 294.7 ps of slew at the leaf's input.
 
-The same session lists 31 clock nets of the top with more than 60 ps of slew or loads spread over more than 150 um on placement parasitics, the worst at 373.7 ps (``clknet_2_2__leaf_clk_regs``). The final level of the tree builder's register tree drives 3 to 17 leaf buffers over up to 128 um, and some leaf nets behind trim buffers span up to 198 um. So the top's clock tree, not only its trunk estimate, sets much of the skew that both setup and hold repair work against, and it would fail sign-off's clock slew limit of 60 ps.
+The same session, with the kit's clock wire estimate in place of the clock stage's M5 figure and so pessimistic, lists 31 clock nets of the top with more than 60 ps of slew or loads spread over more than 150 um, the worst at 373.7 ps (``clknet_2_2__leaf_clk_regs``). The final level of the tree builder's register tree drives 3 to 17 leaf buffers over up to 128 um, and some leaf nets behind trim buffers span up to 198 um. So the top's clock tree, not only its trunk estimate, sets much of the skew that both setup and hold repair work against. Run engine-grt-5 measures the trees with the clock stage's own wire estimate.
 
 The stage was changed (next run): the router goes into its incremental mode before hold repair, hold is repaired before setup, and a checkpoint database is written after the hold reroute.

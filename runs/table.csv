@@ -14,3 +14,5 @@ engine-place-2,5a7afd8,detailed placement,+8.3 (ideal clocks),0,,,,"die 446.1 x 
 engine-cts-2,5a7afd8,clock tree,-38.0 (estimate on shard-2c views),,+3.9 (estimate),,,"2,063 hold buffers; estimated insertion 498.3 ps, skew 78.0 ps",engine-grt-2.rst
 engine-grt-2,5a7afd8,global routing (stopped in hold repair),-45.1 after setup repair (estimate),-126133.9,-15.7 before repair,"0 (4,925 at the first pass)",,"SLVT 9.4%; 37 chains shift",engine-grt-2.rst
 engine-grt-3,069de20,global routing with clock balance (stopped: EST-0104 twice; then in setup repair),-114.1 before repair (estimate),-44131.0,-29.1 before repair,0,,"one BUFx6f after the top root balanced 488.9 against 462.3 ps",engine-grt-3.rst
+engine-grt-4,069de20,global routing (crashed legalizing hold buffers),-25.1 after two setup repairs (estimate),-125950.1,"+25.0 after repair (placement parasitics, 25 ps margin)",0,,"3,638 hold buffers; one BUFx6f balanced 498.4 against 493.8 ps",engine-grt-4.rst
+engine-grt-5,4cd9d38,global routing (stopped after a bad incremental reroute),"-1749.5 after hold repair; -47.6 on placement parasitics",-338691.3,-20.8 after repair,0,,"921 hold buffers (RSZ-0064); legalization +7% wire length",engine-grt-5.rst

@@ -94,18 +94,6 @@ foreach gate $gates {
 detailed_placement
 puts "cts: [llength $gates] clock gates split into [expr {[llength $gates] + $clones}] copies of at most 16 registers"
 
-# Build the trees of the top's registers in LVT buffers
-# Dummy loads are left out, since the tree builder finds no layout for its dummy inverter in this kit (CTS-0118).
-# Clusters of 30 within 60 um keep the clock slew under the 60 ps limit, as in the shard.
-clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
-  -dont_use_dummy_load \
-  -repair_clock_nets
-
 # Place one clock buffer and drive a new net from it
 proc add_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -147,6 +135,66 @@ foreach iterm $top_tree {
   $iterm disconnect
   $iterm connect $top_root
 }
+
+# Build the top's own H from its root to eight taps on the spine
+# The tree builder, given the whole die, ended its trees on nets that carry up to 17 leaf buffers over 100 um and
+# more. Each tap here drives the registers and clock gates of one eighth of the die's width, so the tree builder
+# only builds trees of the size that it builds in the shard. Every level of the H has equal wires on both sides.
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set top_centre [add_buffer clk_top_centre $buffer_master $top_root [expr {$die_width / 2}] $spine_y]
+set level [list $top_centre]
+foreach {step name} {4 half 8 quarter 16 tap} {
+  set next {}
+  set slot 0
+  foreach input $level {
+    foreach side {0 1} {
+      set x [expr {$die_width * (2 * $slot + 1) / $step}]
+      lappend next [add_buffer clk_top_${name}_$slot $buffer_master $input $x $spine_y]
+      incr slot
+    }
+  }
+  set level $next
+}
+set taps $level
+
+# Hang each top register and clock gate on the nearest tap
+set tap_x [lmap net $taps {lindex [[$net getFirstOutput] getAvgXY] 1}]
+set moved 0
+foreach iterm [$top_root getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_top_centre"} continue
+  lassign [$iterm getAvgXY] found x y
+  set best 0
+  foreach candidate $tap_x index [lsearch -all $tap_x *] {
+    if {abs($candidate - $x) < abs([lindex $tap_x $best] - $x)} {
+      set best $index
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $taps $best]
+  incr moved
+}
+puts "cts: $moved top clock sinks hung on [llength $taps] taps"
+
+# Build the trees below the taps, the gated nets and the host clock in LVT buffers
+# Dummy loads are left out, since the tree builder finds no layout for its dummy inverter in this kit (CTS-0118).
+# Clusters of 30 within 60 um keep the clock slew under the 60 ps limit, as in the shard. The tree builder gets
+# the list of nets, so that it leaves the H above the taps as it is, and a gated net gets a tree only if listed.
+set tree_nets [lmap net $taps {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm host_clk] getNet] getName]
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets] \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
 
 # Build the shard trunk as an H from the pin
 # The root sits under the pin, the centre at the middle of the spine, one branch buffer between each pair of

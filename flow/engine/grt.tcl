@@ -40,7 +40,10 @@ for {set round 0} {$round < 8} {incr round} {
   set shard_flops [expr {[tcl::mathfunc::max {*}$pins] + $shard_mean}]
   set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
   puts [format "grt: shard flops at %.1f ps on average, top flops at %.1f ps on average" $shard_flops $flop_mean]
-  if {$shard_flops - $flop_mean < 10} break
+
+  # Stop within half a step
+  # One BUFx6f moves the top's flops about 31 ps, and the reroute after it moves the trunk by up to 12 ps.
+  if {$shard_flops - $flop_mean < 15} break
 
   # Put one buffer between the top root's driver and its loads
   set root_net [$block findNet clknet_clk_top_root]
@@ -67,6 +70,10 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "grt: $added buffers after the top's clock root"
 
+# Repair setup on global-route parasitics
+# Hold repair adds no delay to a path that misses setup, so setup comes first.
+repair_timing -setup -setup_margin 5
+
 # Repair hold on placement parasitics, and reroute what moved
 # On global-route parasitics every hold buffer reroutes the grid at once, which at this size takes minutes a buffer.
 # Hold came out about 20 ps worse on global-route parasitics than on placement ones, so the margin is 25 ps.
@@ -83,10 +90,10 @@ puts [format "grt: after hold repair, setup WNS %.1f ps, TNS %.1f ps; hold WNS %
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 write_db $::env(ENGINE_DIR)/5_grt_hold.odb
 
-# Repair setup on global-route parasitics
+# Repair what the hold buffers cost setup
 # Each move reroutes its nets, about 1.7 s an iteration here, so the repair is bounded; what it leaves goes to the
 # ECO on the routed database, whose extracted parasitics read better than the router's estimate.
-repair_timing -setup -setup_margin 5 -max_iterations 600
+repair_timing -setup -setup_margin 5 -max_iterations 300
 
 # Judge timing here, before detailed routing
 estimate_parasitics -global_routing
