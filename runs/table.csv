@@ -16,3 +16,5 @@ engine-grt-2,5a7afd8,global routing (stopped in hold repair),-45.1 after setup r
 engine-grt-3,069de20,global routing with clock balance (stopped: EST-0104 twice; then in setup repair),-114.1 before repair (estimate),-44131.0,-29.1 before repair,0,,"one BUFx6f after the top root balanced 488.9 against 462.3 ps",engine-grt-3.rst
 engine-grt-4,069de20,global routing (crashed legalizing hold buffers),-25.1 after two setup repairs (estimate),-125950.1,"+25.0 after repair (placement parasitics, 25 ps margin)",0,,"3,638 hold buffers; one BUFx6f balanced 498.4 against 493.8 ps",engine-grt-4.rst
 engine-grt-5,4cd9d38,global routing (stopped after a bad incremental reroute),"-1749.5 after hold repair; -47.6 on placement parasitics",-338691.3,-20.8 after repair,0,,"921 hold buffers (RSZ-0064); legalization +7% wire length",engine-grt-5.rst
+engine-cts-3,7f9c15e,clock tree (eight hand-placed taps),-6.2 (estimate),-54.4,+5.7 (estimate),,,"4,889 hold buffers; estimated insertion 449.1 ps, skew 76.9 ps; SLVT 9.6% of 110,711; 37 chains shift",engine-cts-3.rst
+engine-grt-6,7f9c15e,global routing on the tapped trees (stopped in setup repair),-129.4 before repair (estimate),-20211.5,-55.6 before repair,0,,"678 setup endpoints before repair, against 1,656 on the earlier trees; balance needed no buffer",engine-cts-3.rst

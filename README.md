@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees and routes globally without overflow, but its global-route stage has not yet written a database, and it is not routed in detail, so it has no GDS or sign-off run yet. The top's clock trees were rebuilt below eight hand-placed taps on the spine (run engine-cts-3), because the tree builder alone left register leaf nets at up to 165 ps of slew at SS against the 60 ps that sign-off allows at clock pins (runs engine-grt-4 and engine-grt-5). The global-route stage has not yet run on the new trees. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees and routes globally without overflow, but its global-route stage has not yet written a database, and it is not routed in detail, so it has no GDS or sign-off run yet. The top's clock trees were rebuilt below eight hand-placed taps on the spine (run engine-cts-3), because the tree builder alone left register leaf nets at up to 165 ps of slew at SS against the 60 ps that sign-off allows at clock pins (runs engine-grt-4 and engine-grt-5). A first global-route run on the new trees routed without overflow and needed no balancing buffer, but was stopped in its first setup repair (run engine-cts-3). Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
