@@ -71,8 +71,9 @@ for {set round 0} {$round < 8} {incr round} {
 puts "grt: $added buffers after the top's clock root"
 
 # Repair setup on global-route parasitics
-# Hold repair adds no delay to a path that misses setup, so setup comes first.
-repair_timing -setup -setup_margin 5
+# Hold repair adds no delay to a path that misses setup, so setup comes first. Each move reroutes its nets, about
+# 1.7 s an iteration here, so the repair is bounded to about half an hour.
+repair_timing -setup -setup_margin 5 -max_iterations 1000
 
 # Repair hold on placement parasitics, and reroute what moved
 # On global-route parasitics every hold buffer reroutes the grid at once, which at this size takes minutes a buffer.
@@ -91,8 +92,8 @@ puts [format "grt: after hold repair, setup WNS %.1f ps, TNS %.1f ps; hold WNS %
 write_db $::env(ENGINE_DIR)/5_grt_hold.odb
 
 # Repair what the hold buffers cost setup
-# Each move reroutes its nets, about 1.7 s an iteration here, so the repair is bounded; what it leaves goes to the
-# ECO on the routed database, whose extracted parasitics read better than the router's estimate.
+# What the bounded repairs leave goes to the ECO on the routed database, whose extracted parasitics read better
+# than the router's estimate.
 repair_timing -setup -setup_margin 5 -max_iterations 300
 
 # Judge timing here, before detailed routing

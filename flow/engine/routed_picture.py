@@ -39,7 +39,7 @@ def main():
     iterator = db.RecursiveInstanceIterator(layout, top)
     iterator.targets = [macro.cell_index()]
     while not iterator.at_end():
-        box = db.DBox(0, 0, width, height).transformed(iterator.dtrans() * iterator.current_inst_element().dcplx_trans())
+        box = db.DBox(0, 0, width, height).transformed(iterator.dtrans() * iterator.inst_dtrans())
         top.shapes(sram).insert(box)
         found += 1
         iterator.next()
@@ -49,6 +49,7 @@ def main():
     view = lay.LayoutView()
     view.show_layout(layout, False)
     view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
     view.clear_layers()
     for name, source_layer, fill, frame, pattern in LAYERS + [("SRAM", "236/0", 0xa0a0a0, 0x000000, 0)]:
         node = lay.LayerPropertiesNode()
