@@ -18,3 +18,4 @@ engine-grt-4,069de20,global routing (crashed legalizing hold buffers),-25.1 afte
 engine-grt-5,4cd9d38,global routing (stopped after a bad incremental reroute),"-1749.5 after hold repair; -47.6 on placement parasitics",-338691.3,-20.8 after repair,0,,"921 hold buffers (RSZ-0064); legalization +7% wire length",engine-grt-5.rst
 engine-cts-3,7f9c15e,clock tree (eight hand-placed taps),-6.2 (estimate),-54.4,+5.7 (estimate),,,"4,889 hold buffers; estimated insertion 449.1 ps, skew 76.9 ps; SLVT 9.6% of 110,711; 37 chains shift",engine-cts-3.rst
 engine-grt-6,7f9c15e,global routing on the tapped trees (stopped in setup repair),-129.4 before repair (estimate),-20211.5,-55.6 before repair,0,,"678 setup endpoints before repair, against 1,656 on the earlier trees; balance needed no buffer",engine-cts-3.rst
+engine-grt-7,cb9e557,global routing to its end on the tapped trees,-135.3 after two bounded setup repairs (estimate),-447.6,-30.4 after repair (estimate),0,,"6,571 hold buffers; 14 setup endpoints left; west half of the top H 58 ps slow on routed wires",engine-grt-7.rst

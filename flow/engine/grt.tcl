@@ -6,6 +6,20 @@ set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 free_scan_enable
 
+# Give the hand-placed clock nets double spacing
+# Without a rule of their own these nets fare like signal nets in the router. Through the crowded middle of the
+# spine it sent the west branches of the H and of the trunk in steps over M2 and M3, and the west taps saw the
+# clock up to 67 ps after the east ones. With the tree builder's spacing the H runs nearly straight on M4 and M5.
+# The width stays at the default, since M4 and M6 allow only listed widths.
+set block [ord::get_db_block]
+create_ndr -name clock_hand_placed -spacing *2 -width *1
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name eq "clk_root" || [string match clk_top_* $name] || [string match clk_trunk_* $name]} {
+    assign_ndr -ndr clock_hand_placed -net [[[$inst findITerm Y] getNet] getName]
+  }
+}
+
 # Route and check for overflow
 pin_access
 global_route -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion.rpt -congestion_iterations 100 -verbose
@@ -26,7 +40,6 @@ if {![regexp {insertion delay from the clk pin, \d+ flop and macro clock pins: m
     $report -> shard_mean]} {
   error "grt: no insertion delay in $::env(SHARD_REPORT)"
 }
-set block [ord::get_db_block]
 set step_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set added 0
 for {set round 0} {$round < 8} {incr round} {
@@ -55,6 +68,7 @@ for {set round 0} {$round < 8} {incr round} {
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block clknet_clk_route_delay_$added]
   $output setSigType CLOCK
+  assign_ndr -ndr clock_hand_placed -net [$output getName]
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
