@@ -91,12 +91,13 @@ repair_timing -setup -setup_margin 5 -max_iterations 1000
 
 # Repair hold on placement parasitics, and reroute what moved
 # On global-route parasitics every hold buffer reroutes the grid at once, which at this size takes minutes a buffer.
-# Hold came out about 20 ps worse on global-route parasitics than on placement ones, so the margin is 25 ps.
+# With the clock rule, hold on the router's parasitics reads about 10 ps worse than on placement ones, so the
+# margin is 15 ps. A margin of 25 ps took 6,567 buffers, most of them on scan inputs, into the crowded spine.
 # The router must be in its incremental mode before the repair makes any net: legalizing a cell on a net that the
 # router has not seen crashes it (signal 11 in GlobalRouter::addDirtyNet).
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 25 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_repair.rpt
 check_placement -verbose
