@@ -19,3 +19,6 @@ engine-grt-5,4cd9d38,global routing (stopped after a bad incremental reroute),"-
 engine-cts-3,7f9c15e,clock tree (eight hand-placed taps),-6.2 (estimate),-54.4,+5.7 (estimate),,,"4,889 hold buffers; estimated insertion 449.1 ps, skew 76.9 ps; SLVT 9.6% of 110,711; 37 chains shift",engine-cts-3.rst
 engine-grt-6,7f9c15e,global routing on the tapped trees (stopped in setup repair),-129.4 before repair (estimate),-20211.5,-55.6 before repair,0,,"678 setup endpoints before repair, against 1,656 on the earlier trees; balance needed no buffer",engine-cts-3.rst
 engine-grt-7,cb9e557,global routing to its end on the tapped trees,-135.3 after two bounded setup repairs (estimate),-447.6,-30.4 after repair (estimate),0,,"6,571 hold buffers; 14 setup endpoints left; west half of the top H 58 ps slow on routed wires",engine-grt-7.rst
+engine-drt-1,cb9e557,detailed routing of engine-grt-7 (stopped in its third pass),,,,,"31,163 after the first pass (97 min), 8,423 after the second (110 min)","10 threads, peak 23.2 GB",engine-drt-1.rst
+engine-grt-8,512b2b1,global routing with the clock rule (end of run not used),-66.2 after hold repair and reroute (estimate),-3360.4,-13.6 after repair (estimate),0,,"-66.2 before repair, hold -4.4; tap spread 7.8 ps; 6,567 hold buffers",engine-grt-8.rst
+engine-grt-9,928dbe8,global routing with the clock rule and a 15 ps hold margin,-102.0 after two bounded setup repairs (estimate),-2760.2,-2.2 after repair (estimate),0,,"1,238 hold buffers",engine-grt-8.rst

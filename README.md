@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees and routes globally without overflow, but its global-route stage has not yet written a database, and it is not routed in detail, so it has no GDS or sign-off run yet. The top's clock trees were rebuilt below eight hand-placed taps on the spine (run engine-cts-3), because the tree builder alone left register leaf nets at up to 165 ps of slew at SS against the 60 ps that sign-off allows at clock pins (runs engine-grt-4 and engine-grt-5). A first global-route run on the new trees routed without overflow and needed no balancing buffer, but was stopped in its first setup repair (run engine-cts-3). Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and writes its database (runs engine-grt-7 to engine-grt-9). It is not routed in detail, so it has no GDS or sign-off run yet. Its first detailed routing left 31,163 violations after a first pass of 97 minutes and 8,423 after a second of 110, and was stopped in its third (run engine-drt-1), because the middle of the spine, over the tracker and host logic, is crowded on every horizontal layer. The router had sent the west branch of the top's hand-placed clock H through that crowd on M2 and M3, 58 ps slower than its east twin. A double-spacing rule on the hand-placed clock nets now keeps them straight, which halved the setup miss at global routing and cleared hold before repair (run engine-grt-8). Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
@@ -17,15 +17,15 @@ Figures name the run in `runs/` and its commit. Figures of the top before detail
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit f9a9d62 |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit f9a9d62 |
 | Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.1 ps routed, sign-off | shard-2c, f9a9d62 |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | -25.1 ps at global routing after two repairs, before hold repair, six endpoints (estimate, earlier tree); -6.2 ps after the clock stage on the present tree (estimate); not routed in detail | engine-grt-4, 069de20; engine-cts-3 |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | -102.0 ps, TNS -2,760 ps at the end of the global-route stage (estimate); -66.2 ps before repair, at `u_request2.req_index[11]`; not routed in detail | engine-grt-9, 928dbe8; engine-grt-8 |
 | Host clock 2 ns | setup slack at least 0 | +100.9 ps on global-route parasitics before repair (estimate) | engine-grt-2 |
-| Hold at SS and FF | slack at least 0 | shard +13.4 ps at FF, sign-off; top +5.7 ps after its tree (estimate) | shard-2c, engine-cts-3 |
+| Hold at SS and FF | slack at least 0 | shard +13.4 ps at FF, sign-off; top -2.2 ps at the end of the global-route stage (estimate) | shard-2c, engine-grt-9 |
 | Core insertion delay | at most 595 ps, skew 100 ps | 449.1 ps with 76.9 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-cts-3 |
 | Host insertion delay | at most 350 ps | 201.3 ps at the latest host flop (estimate, clock-stage skew report) | engine-cts-3 |
 | SLVT share | at most 35% of instances | 9.6% of 110,711 cells (top after its tree, eight routed shards) | `scripts/slvt_share.py`, engine-cts-3, shard-2c |
 | Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2c |
 | Channels between shards | at most 12 um | 11.83 um | engine-cts-2 |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed globally on M2 to M7 | shard-2c, engine-grt-2 |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed globally on M2 to M7, and its first detailed pass used M2 to M7 | shard-2c, engine-grt-7, engine-drt-1 |
 | Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD (estimate, typical-only SRAM power); top not run | shard-2c |
 | No 256x64 macro | none anywhere | none in the trimmed kit, the netlists, the shard's database, GDS and views; the check still fails, since the top's database and GDS do not exist yet | `make kit`, `make no-256x64` |
 | Scan chains | every chain shifts | 37 of 37 chains shift on the top's clock-tree netlist with the routed shard | `scripts/scan_shift.py`, engine-cts-3, shard-2c |
