@@ -22,3 +22,6 @@ engine-grt-7,cb9e557,global routing to its end on the tapped trees,-135.3 after 
 engine-drt-1,cb9e557,detailed routing of engine-grt-7 (stopped in its third pass),,,,,"31,163 after the first pass (97 min), 8,423 after the second (110 min)","10 threads, peak 23.2 GB",engine-drt-1.rst
 engine-grt-8,512b2b1,global routing with the clock rule (end of run not used),-66.2 after hold repair and reroute (estimate),-3360.4,-13.6 after repair (estimate),0,,"-66.2 before repair, hold -4.4; tap spread 7.8 ps; 6,567 hold buffers",engine-grt-8.rst
 engine-grt-9,928dbe8,global routing with the clock rule and a 15 ps hold margin,-102.0 after two bounded setup repairs (estimate),-2760.2,-2.2 after repair (estimate),0,,"1,238 hold buffers",engine-grt-8.rst
+engine-drt-2,a5a116a,detailed routing of engine-grt-9 (stopped in its third pass),,,,,"30,787 after the first pass (58 min), 8,517 after the second (88 min), 7,263 at 60% of the third","14 threads, peak 24.3 GB; 78% of the wire on M2 to M4",engine-drt-2.rst
+engine-grt-10a,a5a116a,first global routing with less of M2 to M4 (trial),-129.1 before repair (estimate),-23915.3,-15.1 before repair (estimate),0,,"demand lifted onto M5 to M7; 611,280 um",engine-grt-10.rst
+engine-grt-10b,branch of a5a116a,first global routing of a retimed promotion valid (trial),-87.2 before repair (estimate),-7410.6,-2.0 before repair (estimate),0,,"32,998 synthesized cells; 643,946 um",engine-grt-10.rst

@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and writes its database (runs engine-grt-7 to engine-grt-9). It is not routed in detail, so it has no GDS or sign-off run yet. Its first detailed routing left 31,163 violations after a first pass of 97 minutes and 8,423 after a second of 110, and was stopped in its third (run engine-drt-1), because the middle of the spine, over the tracker and host logic, is crowded on every horizontal layer. The router had sent the west branch of the top's hand-placed clock H through that crowd on M2 and M3, 58 ps slower than its east twin. A double-spacing rule on the hand-placed clock nets now keeps them straight, which halved the setup miss at global routing and cleared hold before repair (run engine-grt-8). Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and writes its database (runs engine-grt-7 to engine-grt-9). It is not routed in detail, so it has no GDS or sign-off run yet. Two detailed routings were stopped in their third pass (runs engine-drt-1 and engine-drt-2). The second pass leaves about 8,500 violations, nearly all on M2 to M4, and the third had removed only 15% of them after 48 minutes. The middle of the spine, over the tracker and host logic, is full on every horizontal layer. Giving the global router less of M2 to M4 lifted wires onto M5 to M7 but cost 63 ps of setup, and a retimed promotion path moved the worst paths elsewhere without gain (runs engine-grt-10a and engine-grt-10b). Both point at the spine's horizontal capacity. Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
@@ -25,7 +25,7 @@ Figures name the run in `runs/` and its commit. Figures of the top before detail
 | SLVT share | at most 35% of instances | 9.6% of 110,711 cells (top after its tree, eight routed shards) | `scripts/slvt_share.py`, engine-cts-3, shard-2c |
 | Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2c |
 | Channels between shards | at most 12 um | 11.83 um | engine-cts-2 |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed globally on M2 to M7, and its first detailed pass used M2 to M7 | shard-2c, engine-grt-7, engine-drt-1 |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed globally on M2 to M7, and its detailed passes used M2 to M7 | shard-2c, engine-grt-7, engine-drt-2 |
 | Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD (estimate, typical-only SRAM power); top not run | shard-2c |
 | No 256x64 macro | none anywhere | none in the trimmed kit, the netlists, the shard's database, GDS and views; the check still fails, since the top's database and GDS do not exist yet | `make kit`, `make no-256x64` |
 | Scan chains | every chain shifts | 37 of 37 chains shift on the top's clock-tree netlist with the routed shard | `scripts/scan_shift.py`, engine-cts-3, shard-2c |
