@@ -1,7 +1,7 @@
-Top trials at global routing: layer adjustments and a retimed promotion path
-============================================================================
+Top trials at global routing: layer adjustments, a retimed promotion path and a taller spine
+============================================================================================
 
-Runs engine-grt-10a and engine-grt-10b are two trials on the clock stage, each judged at the first global routing, before any repair. They ran by hand, each with 4 threads in a build folder of its own, after run engine-drt-2 was stopped. Neither is adopted, and the stage scripts on main are unchanged. Figures are on global-route parasitics, with the shards as their timing views, and are estimates. The reference is run engine-grt-8, the first routing of the same clock-stage database (run engine-cts-3) with the stock adjustment of 0.25 on every layer.
+Runs engine-grt-10a, engine-grt-10b and engine-grt-11 are three trials on the clock stage, each judged at the first global routing, before any repair. They ran by hand, each with 4 threads in a build folder of its own, after run engine-drt-2 was stopped. None is adopted, and the stage scripts on main are unchanged. Figures are on global-route parasitics, with the shards as their timing views, and are estimates. The reference is run engine-grt-8, the first routing of the same clock-stage database (run engine-cts-3) with the stock adjustment of 0.25 on every layer.
 
 Less capacity on the lowest layers
 ----------------------------------
@@ -49,3 +49,29 @@ First routing, hold                    -4.4 ps              -2.0 ps
 The tracker's reduction is gone from the worst paths, but the placement of the new netlist came out with 6.5% more wire, and the worst endpoints moved to the request registers of shard column 7 (``u_request7.req_op[2]``, -87.2 ps), fed from the ingress heads and the arbiter's schedule across the spine, and to the new ``prom_valid`` register itself (-81.6 ps). The change does not pay for an RTL change after the freeze, so it stays off main.
 
 Both trials point at the same cause. The top's timing and its detailed routing are both held by the horizontal capacity of the 51.7 um spine, which every request, result and promotion bus crosses, and not by one path's logic depth.
+
+A taller spine
+--------------
+
+Run engine-grt-11 tested the cause that both trials point at. The west and east margins grew from 5.18 to 19.44 um on a branch (``flow/engine/floorplan.tcl`` and ``shards.tcl``), which makes the 2:1 die 474.61 x 237.06 um and the spine 65.77 um tall, 27% more horizontal tracks for 13% more die. The north and south margins, the channels (11.83 um) and the shards stayed as they were. The netlist of main was floorplanned, placed, given its clock trees and routed globally with the stage settings of main, with 6 and 8 threads:
+
+=====================================  ===================  ===================
+Figure                                 main (engine-cts-3,  taller spine
+                                       engine-grt-8)
+=====================================  ===================  ===================
+Clock stage, setup before its repair   -69.1 ps, 1,241      -80.8 ps, 1,393
+                                       endpoints            endpoints
+Clock stage, at its end                -6.2 ps, hold +5.7   +2.5 ps, hold +4.8
+Clock stage, core insertion and skew   449.1 ps, 76.9 ps    454.6 ps, 83.8 ps
+First routing, extra iterations        15                   9
+First routing, M2 / M3 / M4 usage      27.0 / 20.4 / 25.3%  22.6 / 15.6 / 17.4%
+First routing, M6 usage                15.7%                10.1%
+First routing, wire                    604,504 um           612,597 um
+First routing, setup                   -66.2 ps, TNS        -106.8 ps, TNS
+                                       -4,149 ps            -23,920 ps
+First routing, hold                    -4.4 ps              -3.6 ps
+=====================================  ===================  ===================
+
+The crowding went as the capacity came, and M4, the layer that the other trial could not relieve, fell by a third. Timing got worse, though, and the worst endpoints moved to the two east columns (``u_request3`` and ``u_request7``, down to -99.7 ps) and to the sweep's ``age_index`` (-106.8 ps). The arbiter's 39 registers spread over 86 um of the spine (23 um before) and sit near its north edge, so the farthest request registers lie further from them: from the mean place of the arbiter's registers to that of ``u_request3``'s is 264 um, against 238 um in run engine-grt-9. The arbiter's grant reaches those registers within the same cycle.
+
+The trials thus separate two limits. Detailed routing is held by the spine's horizontal capacity, and a taller spine relieves it. Setup is held by the length of the one-cycle path from the west-end arbiter to the request registers of the farthest columns, which a wider and taller spine lengthens. Neither margin is adopted, since the taller spine alone trades the router's limit for a worse setup miss.

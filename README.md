@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and writes its database (runs engine-grt-7 to engine-grt-9). It is not routed in detail, so it has no GDS or sign-off run yet. Two detailed routings were stopped in their third pass (runs engine-drt-1 and engine-drt-2). The second pass leaves about 8,500 violations, nearly all on M2 to M4, and the third had removed only 15% of them after 48 minutes. The middle of the spine, over the tracker and host logic, is full on every horizontal layer. Giving the global router less of M2 to M4 lifted wires onto M5 to M7 but cost 63 ps of setup, and a retimed promotion path moved the worst paths elsewhere without gain (runs engine-grt-10a and engine-grt-10b). Both point at the spine's horizontal capacity. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and writes its database (runs engine-grt-7 to engine-grt-9). It is not routed in detail, so it has no GDS or sign-off run yet. Two detailed routings were stopped in their third pass (runs engine-drt-1 and engine-drt-2). The second pass leaves about 8,500 violations, nearly all on M2 to M4, and the third had removed only 15% of them after 48 minutes. The middle of the spine, over the tracker and host logic, is full on every horizontal layer. Giving the global router less of M2 to M4 lifted wires onto M5 to M7 but cost 63 ps of setup, and a retimed promotion path moved the worst paths elsewhere without gain (runs engine-grt-10a and engine-grt-10b). A taller spine on a larger die relieved the crowding but lost 41 ps of setup, because the one-cycle path from the west-end arbiter to the farthest request registers grew (run engine-grt-11). Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
