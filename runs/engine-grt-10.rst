@@ -1,7 +1,7 @@
-Top trials at global routing: layer adjustments, a retimed promotion path and a taller spine
-============================================================================================
+Top trials at global routing: layer adjustments, a retimed promotion path, a taller spine and nearer request registers
+======================================================================================================================
 
-Runs engine-grt-10a, engine-grt-10b and engine-grt-11 are three trials on the clock stage, each judged at the first global routing, before any repair. They ran by hand, each with 4 threads in a build folder of its own, after run engine-drt-2 was stopped. None is adopted, and the stage scripts on main are unchanged. Figures are on global-route parasitics, with the shards as their timing views, and are estimates. The reference is run engine-grt-8, the first routing of the same clock-stage database (run engine-cts-3) with the stock adjustment of 0.25 on every layer.
+Runs engine-grt-10a, engine-grt-10b, engine-grt-11 and engine-grt-12 are four trials on the clock stage, each judged at the first global routing, before any repair. They ran by hand, each with 4 threads in a build folder of its own, after run engine-drt-2 was stopped. None is adopted, and the stage scripts on main are unchanged. Figures are on global-route parasitics, with the shards as their timing views, and are estimates. The reference is run engine-grt-8, the first routing of the same clock-stage database (run engine-cts-3) with the stock adjustment of 0.25 on every layer.
 
 Less capacity on the lowest layers
 ----------------------------------
@@ -75,3 +75,8 @@ First routing, hold                    -4.4 ps              -3.6 ps
 The crowding went as the capacity came, and M4, the layer that the other trial could not relieve, fell by a third. Timing got worse, though, and the worst endpoints moved to the two east columns (``u_request3`` and ``u_request7``, down to -99.7 ps) and to the sweep's ``age_index`` (-106.8 ps). The arbiter's 39 registers spread over 86 um of the spine (23 um before) and sit near its north edge, so the farthest request registers lie further from them: from the mean place of the arbiter's registers to that of ``u_request3``'s is 264 um, against 238 um in run engine-grt-9. The arbiter's grant reaches those registers within the same cycle.
 
 The trials thus separate two limits. Detailed routing is held by the spine's horizontal capacity, and a taller spine relieves it. Setup is held by the length of the one-cycle path from the west-end arbiter to the request registers of the farthest columns, which a wider and taller spine lengthens. Neither margin is adopted, since the taller spine alone trades the router's limit for a worse setup miss.
+
+Request registers nearer the middle
+-----------------------------------
+
+Run engine-grt-12 tried the placement side of that limit on a branch. Each request register was anchored halfway between its shard pin and the middle of the die, in place of beside the pin (``flow/engine/place.tcl``), on the floorplan of main. The clock stage began its repair at -75.7 ps on 1,162 endpoints, at ``u_host.u_queue.staged_hash[8]``, and ended at -9.2 ps, with hold at +7.9 ps and core insertion of 443.9 ps with 78.3 ps of skew. Its first global routing was still removing overflow after 22 extra iterations, against 15 on main, and was stopped so that the session could end between runs. The request registers crowd the middle of the spine more, so this placement too makes the router's limit worse.

@@ -26,3 +26,4 @@ engine-drt-2,a5a116a,detailed routing of engine-grt-9 (stopped in its third pass
 engine-grt-10a,a5a116a,first global routing with less of M2 to M4 (trial),-129.1 before repair (estimate),-23915.3,-15.1 before repair (estimate),0,,"demand lifted onto M5 to M7; 611,280 um",engine-grt-10.rst
 engine-grt-10b,branch of a5a116a,first global routing of a retimed promotion valid (trial),-87.2 before repair (estimate),-7410.6,-2.0 before repair (estimate),0,,"32,998 synthesized cells; 643,946 um",engine-grt-10.rst
 engine-grt-11,branch of a5a116a,first global routing with 19.44 um side margins and a 65.77 um spine (trial),-106.8 before repair (estimate),-23919.9,-3.6 before repair (estimate),0,,"die 474.61 x 237.06 um; M4 usage 17.4% against 25.3%; 612,597 um",engine-grt-10.rst
+engine-grt-12,branch of a5a116a,request registers anchored halfway to the middle (trial; first global routing stopped),-9.2 at the end of the clock stage (estimate),-44.3,+7.9 at the end of the clock stage (estimate),,,"first routing still removing overflow after 22 extra iterations, against 15",engine-grt-10.rst
