@@ -151,3 +151,39 @@ The top's first global routing overflowed in the 35.9 um spine (run engine-grt-1
      - low
      - The specification gives 60%, about 330 tracks across the band of each shard.
      - The top's global routing record.
+
+
+Review of the wider die
+-----------------------
+
+The 51.7 um spine routed globally without overflow, but its middle could not be routed in detail within a working session (runs engine-drt-1 and engine-drt-2), so the west and east margins grew from 5.18 to 19.44 um. The die becomes 474.61 x 237.06 um and the spine 65.77 um. The change was reviewed in the same way, with the requirements and the specification only. The review recomputed the die and its area (13% more), the horizontal tracks of the spine (27% more), the channels, the pin pitch on every edge and on the shard's north edge, the core trunk to a shard clock pin (about 319 um, an estimated 184 to 230 ps against 330 ps), the top's taps, the host clock, the arbiter to the farthest request register (about 451 um), the result path to the east port (about 312 to 335 ps against 600 ps), the port budgets and the bump count, and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The spine formula gives 66.03 um and a 2:1 height of 237.31 um, but the table gives 65.77 and 237.06 um, a ratio of 2.0021.
+     - low
+     - The specification states that the height is half the width rounded down to whole rows, so that the outline is 2:1 within one row.
+     - The top's floorplan stage, which prints the die and spine.
+   * - R23
+     - The specification said that the wider ends of the spine take no logic, while the ingress and result registers sit at their pins on the west and east edges.
+     - low
+     - The sentence is removed. The spine's logic may use its whole width.
+     - The floorplan and scan check.
+   * - R24
+     - The longest one-cycle path runs from the promotion candidate at the spine centre through the west-end arbiter to the farthest request register, about 640 um and an estimated 603 to 655 ps, not the 430 um path that the specification named.
+     - low
+     - The specification names this path and its estimate. No design change.
+     - The top's timing at global routing and sign-off.
+   * - R25
+     - The specification did not say where the 11 x 5 bump tiles sit. Anchored at the origin, they would leave the north row's macros up to 52 um from the last bump row.
+     - low
+     - The specification states that the tile array is centred on the die, as the power grid stage places it.
+     - The top's ``ir`` check.

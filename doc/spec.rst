@@ -273,23 +273,28 @@ Sizes
 
 A shard of width w and height h is sized from its cell and macro area at 52% utilization after routing. The first estimate was 2,400 um2 of cells and eight macros of 16.72 x 21.6 um (2,890 um2), which needs about 10,170 um2. Synthesis gives 924 um2 of cells with their scan flops, and the clock tree, hold buffers and repair add about 30% by the end of routing (1,204 um2 in run shard-1). The core is therefore sized for 1.3 times the synthesized cell area plus the macros, which is about 7,870 um2.
 
-With channels of c = 12 um between shard columns and a margin of m = 5 um around the die, the width is 4w + 3c + 2m. The height is 2h + s + 2m for a spine of height s. Setting the width to twice the height gives a spine of s = 2(w - h) + (3c - 2m)/2 = 2(w - h) + 13 um. A shard a quarter wider than tall gives a spine of about 52 um. A first shard only 15% wider than tall gave a spine of 35.9 um, in which the top's horizontal wiring overflowed global routing by 43,147 at the spine centre (run engine-grt-1).
+With channels of c = 12 um between shard columns, a margin of m = 5 um on the north and south edges and a margin of e on the west and east edges, the width is 4w + 3c + 2e. The height is 2h + s + 2m for a spine of height s. Setting the width to twice the height gives a spine of s = 2(w - h) + 3c/2 + e - 2m. A first shard only 15% wider than tall gave a spine of 35.9 um with e = 5 um, in which the top's horizontal wiring overflowed global routing by 43,147 at the spine centre (run engine-grt-1). A shard a quarter wider than tall gave a spine of about 52 um. That spine routed globally without overflow, but the detailed router could not clear its middle in over four hours, since every east-west wire of the top crosses it on M2, M4 and M6 (runs engine-drt-1 and engine-drt-2). The west and east margins are therefore e = 19.4 um, which makes the spine about 14 um taller (27% more horizontal tracks) for 13% more die area. The height is half the width rounded down to whole rows of 0.27 um, so the outline is 2:1 within one row, and the built spine is 0.26 um shorter than the formula gives.
 
-=========  ================  ================================  =========================
-Item       First estimate    Built (shard-2c, engine-grt-2)    Rule
-=========  ================  ================================  =========================
-Shard      110 x 94 um       100.06 x 80.46 um                 52% utilization (52.0%)
-Channel    12 um             11.83 um                          at most 12 um
-Margin     5 um              5.18 um
-Spine      45 um             51.73 um                          2(w - h) + 13 um
-Die        486 x 243 um      446.09 x 223.02 um                2:1
-=========  ================  ================================  =========================
+=================  ================  ================================  ===========================
+Item               First estimate    Built (shard-2c, engine-grt-14)   Rule
+=================  ================  ================================  ===========================
+Shard              110 x 94 um       100.06 x 80.46 um                 52% utilization (52.0%)
+Channel            12 um             11.83 um                          at most 12 um
+North and south    5 um              5.18 um
+margin
+West and east      5 um              19.44 um
+margin
+Spine              45 um             65.77 um                          2(w - h) + 3c/2 + e - 2m
+Die                486 x 243 um      474.61 x 237.06 um                2:1 within one row
+=================  ================  ================================  ===========================
 
 The channels between shards hold only clock and repeater buffers, taps and fill.
 
 Inside a shard the macros sit in two rows along the edge away from the pins. The two macros of each sub-table are mirrored so that their pin edges face one shared channel, which holds the sub-table's hold buffers, the delayed bank-select bit, the bank-select mux and the read register. The compare logic and the output register sit between the macros and the pins.
 
 On the spine, the ingress registers, hash units, arbiter and configuration registers sit at the west end. The tracker, outbound queue, crossing FIFOs and host-side logic sit in the centre under the DMA pins, and the result crossbar at the east end. The request registers sit beside their shards. The DMA wires reach the spine centre on M7 over the north shards.
+
+The longest one-cycle path of the top runs from the promotion candidate in the tracker at the spine centre through the arbiter at the west end to the request register of the farthest shard column, about 640 um of wire, which leaves about 230 ps of the cycle at an estimated 55 ps for each 100 um of repeated wire.
 
 Pins
 ^^^^
@@ -343,7 +348,7 @@ Power
 
 The shard's grid runs from the M1 rails up to straps on M6, where its VDD and VSS pins are. M5 straps cross the macros' M4 supply pins at a closer pitch than elsewhere, because at the stock pitch the drop over a macro is estimated just above the shard's share. The top adds M7 straps over the shards, which connect to the shard pins, and a mesh on M8 and M9.
 
-Power enters through one VDD and one VSS bump in each 40 x 40 um tile, about 72 tiles on the first-estimate die. Sign-off takes each bump as a source on the M9 straps under it.
+Power enters through one VDD and one VSS bump in each 40 x 40 um tile, 11 x 5 tiles centred on the built die. Sign-off takes each bump as a source on the M9 straps under it.
 
 The static IR drop is at most 2% per rail. The drops of the two levels add, so the shard is allowed 0.5% and the top 1.5%. Each macro counts as 3 mW at full access rate, 192 mW for the 64 macros. The logic's activity comes from the sustained workload run of the testbench.
 

@@ -16,12 +16,15 @@ set shard_width [ord::dbu_to_microns [$shard getWidth]]
 set shard_height [ord::dbu_to_microns [$shard getHeight]]
 puts "floorplan: shard $shard_width x $shard_height um"
 
-# Size the die from four shards, three channels and two margins
+# Size the die from four shards, three channels and the margins
 # Shard origins step in 0.432 um, a common multiple of the site width and the M3 and M5 pitches, so that the shard pins stay on the top's tracks.
+# The west and east margins are wider than the north and south ones, because each micron of width makes the 2:1 die
+# half a micron taller, all of it in the spine, whose east-west wiring the detailed router could not clear at 52 um.
 set step 0.432
 set margin [expr {ceil(5.0 / $step) * $step}]
+set side_margin [expr {ceil(19.4 / $step) * $step}]
 set pitch [expr {floor(($shard_width + 12.0) / $step) * $step}]
-set die_width [expr {2 * $margin + 3 * $pitch + $shard_width}]
+set die_width [expr {2 * $side_margin + 3 * $pitch + $shard_width}]
 set die_height [expr {floor($die_width / 2 / 0.270) * 0.270}]
 set spine [expr {$die_height - 2 * $shard_height - 2 * $margin}]
 puts [format "floorplan: die %.3f x %.3f um, channel %.3f um, spine %.3f um" \

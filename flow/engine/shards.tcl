@@ -21,10 +21,10 @@ set master [[$block findInst [lindex $shards 0]] getMaster]
 set shard_width [ord::dbu_to_microns [$master getWidth]]
 set shard_height [ord::dbu_to_microns [$master getHeight]]
 
-# Columns step as in the outline
+# Columns step as in the outline, centred across the die
 set step 0.432
-set margin [expr {ceil(5.0 / $step) * $step}]
 set pitch [expr {floor(($shard_width + 12.0) / $step) * $step}]
+set margin [expr {round(($die_width - 3 * $pitch - $shard_width) / 2 / $step) * $step}]
 
 # Rows of four, the north row mirrored so that every shard's pins face the spine
 set south_y [expr {ceil(5.0 / 0.270) * 0.270}]
