@@ -27,3 +27,7 @@ engine-grt-10a,a5a116a,first global routing with less of M2 to M4 (trial),-129.1
 engine-grt-10b,branch of a5a116a,first global routing of a retimed promotion valid (trial),-87.2 before repair (estimate),-7410.6,-2.0 before repair (estimate),0,,"32,998 synthesized cells; 643,946 um",engine-grt-10.rst
 engine-grt-11,branch of a5a116a,first global routing with 19.44 um side margins and a 65.77 um spine (trial),-106.8 before repair (estimate),-23919.9,-3.6 before repair (estimate),0,,"die 474.61 x 237.06 um; M4 usage 17.4% against 25.3%; 612,597 um",engine-grt-10.rst
 engine-grt-12,branch of a5a116a,request registers anchored halfway to the middle (trial; first global routing stopped),-9.2 at the end of the clock stage (estimate),-44.3,+7.9 at the end of the clock stage (estimate),,,"first routing still removing overflow after 22 extra iterations, against 15",engine-grt-10.rst
+engine-grt-13a,branch of a447f6f,first global routing with placement density 0.35 (trial),-113.6 before repair (estimate),-12796.4,-7.0 before repair (estimate),0,,"707,064 um; peak guides M2 1,183, M4 730",engine-grt-13.rst
+engine-grt-13b,branch of a447f6f,first global routing with routability-driven placement (trial),-83.2 before repair (estimate),-4275.6,-5.8 before repair (estimate),0,,"645,200 um; peak guides M2 1,166, M4 733",engine-grt-13.rst
+engine-grt-13c,branch of a447f6f,first global routing with routability-driven placement and 19.44 um side margins (trial),-58.1 before repair (estimate),-2545.9,-0.5 before repair (estimate),0,,"die 474.61 x 237.06 um; 651,137 um; M4 usage 19.5%",engine-grt-13.rst
+engine-grt-14,e71e472,global routing on the wider die,+5.1 after repair (estimate),0,-3.9 after repair (estimate),0,,"1,657 hold buffers; clock stage estimate 458.5 ps insertion, 81.6 ps skew",engine-grt-13.rst
