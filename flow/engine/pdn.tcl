@@ -9,11 +9,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and the stock M5 and M6 straps where the top has rows
+# Rails and the M5 and M6 straps where the top has rows
+# Every M5 strap joins each rail of its net through a V2 to V4 stack, whose M3 and M4 pads cut the spine's routing
+# tracks. At a 2.16 um pitch the spine held 51,645 such stacks, so the M5 straps keep the kit's 5.4 um pitch.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
 # M7 straps over everything, the shards included

@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and writes its database (runs engine-grt-7 to engine-grt-9). It is not routed in detail, so it has no GDS or sign-off run yet. Two detailed routings were stopped in their third pass (runs engine-drt-1 and engine-drt-2). The second pass leaves about 8,500 violations, nearly all on M2 to M4, and the third had removed only 15% of them after 48 minutes. The middle of the spine, over the tracker and host logic, is full on every horizontal layer. Giving the global router less of M2 to M4 lifted wires onto M5 to M7 but cost 63 ps of setup, and a retimed promotion path moved the worst paths elsewhere without gain (runs engine-grt-10a and engine-grt-10b). A taller spine on a larger die relieved the crowding but lost 41 ps of setup, because the one-cycle path from the west-end arbiter to the farthest request registers grew (run engine-grt-11). Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow (runs engine-grt-14 and engine-grt-15). It is not routed in detail, so it has no GDS or sign-off run yet. On the first 446 x 223 um die the detailed router could not clear the spine's middle within a session, and the top missed setup by about 100 ps on its one-cycle paths across the spine (runs engine-drt-2 and engine-grt-9). The die is now 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. At the end of global routing the top now meets setup (estimates, runs engine-grt-14 and engine-grt-15). Detailed routing still takes longer than a session (run engine-drt-3 and after). Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
@@ -17,15 +17,15 @@ Figures name the run in `runs/` and its commit. Figures of the top before detail
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit f9a9d62 |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit f9a9d62 |
 | Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.1 ps routed, sign-off | shard-2c, f9a9d62 |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | -102.0 ps, TNS -2,760 ps at the end of the global-route stage (estimate); -66.2 ps before repair, at `u_request2.req_index[11]`; not routed in detail | engine-grt-9, 928dbe8; engine-grt-8 |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +5.6 ps at the end of the global-route stage (estimate); -39.1 ps before repair; not routed in detail | engine-grt-15, e71e472 with 5.4 um M5 straps |
 | Host clock 2 ns | setup slack at least 0 | +100.9 ps on global-route parasitics before repair (estimate) | engine-grt-2 |
-| Hold at SS and FF | slack at least 0 | shard +13.4 ps at FF, sign-off; top -2.2 ps at the end of the global-route stage (estimate) | shard-2c, engine-grt-9 |
-| Core insertion delay | at most 595 ps, skew 100 ps | 449.1 ps with 76.9 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-cts-3 |
+| Hold at SS and FF | slack at least 0 | shard +13.4 ps at FF, sign-off; top +2.1 ps at the end of the global-route stage (estimate) | shard-2c, engine-grt-15 |
+| Core insertion delay | at most 595 ps, skew 100 ps | 464.6 ps with 88.5 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-grt-15 |
 | Host insertion delay | at most 350 ps | 201.3 ps at the latest host flop (estimate, clock-stage skew report) | engine-cts-3 |
 | SLVT share | at most 35% of instances | 9.6% of 110,711 cells (top after its tree, eight routed shards) | `scripts/slvt_share.py`, engine-cts-3, shard-2c |
 | Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2c |
 | Channels between shards | at most 12 um | 11.83 um | engine-cts-2 |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed globally on M2 to M7, and its detailed passes used M2 to M7 | shard-2c, engine-grt-7, engine-drt-2 |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed globally on M2 to M7, and its detailed passes used M2 to M7 | shard-2c, engine-grt-15, engine-drt-3 |
 | Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD (estimate, typical-only SRAM power); top not run | shard-2c |
 | No 256x64 macro | none anywhere | none in the trimmed kit, the netlists, the shard's database, GDS and views; the check still fails, since the top's database and GDS do not exist yet | `make kit`, `make no-256x64` |
 | Scan chains | every chain shifts | 37 of 37 chains shift on the top's clock-tree netlist with the routed shard | `scripts/scan_shift.py`, engine-cts-3, shard-2c |
