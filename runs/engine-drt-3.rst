@@ -30,7 +30,7 @@ The top's power grid is denser than the kit's. Its M5 straps ran every 2.16 um, 
 Run engine-grt-15
 -----------------
 
-The stages from the power grid to global routing ran again with 8 threads on the scripts of commit e71e472 with the 5.4 um M5 pitch. The spine now holds 20,754 stacks, and the global router finds 7% more M3 resource, 4% more M4 and 10% more M5::
+The stages from the power grid to global routing ran again with 8 threads on the scripts of commit 703048f, which gives the M5 straps the 5.4 um pitch. The spine now holds 20,754 stacks, and the global router finds 7% more M3 resource, 4% more M4 and 10% more M5::
 
     grt: before repair, setup WNS -39.1 ps, TNS -3783.0 ps; hold WNS 1.2 ps, TNS 0.0 ps
     grt: shard flops at 446.2 ps on average, top flops at 445.8 ps on average
@@ -59,3 +59,28 @@ The drop of the top's grid is not yet measured at either pitch, since the top ha
 
 .. image:: pictures/engine-cts-15.png
    :width: 100%
+
+Run engine-drt-4
+----------------
+
+Detailed routing of engine-grt-15's database ran with 14 threads and was stopped at the start of its second pass, to end the session between runs. The first pass took 58 minutes, peaked at 20.9 GB and left 18,577 violations, 18% fewer than run engine-drt-3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    297      0    226      0     31      0      5      0
+    EOL                  0      0    926      0    198      0    149      0     14      0      3      0      1
+    Metal Spacing      140      0    550      0   1159      0    702      0    185      0     33      0      8
+    Recheck             22      0   2174      0   1469      0    565      0    103      0     30      0      2
+    Short               20      1   2062    101    623     11    408     30     76     11     95      4      1
+    eolKeepOut           0      0   4749      0    696      0    622      0     57      0     15      0      3
+
+=========================  ==================  ==================
+First pass                 engine-drt-3        engine-drt-4
+=========================  ==================  ==================
+Violations                 22,668              18,577
+on M2                      11,285              10,461
+on M3 and V3               6,214               4,453
+on M4 and V4               3,988               2,702
+Wire                       584,817 um          581,633 um
+=========================  ==================  ==================
+
+The violations on M3 and M4, where the stacks had stood, fell by 28 and 32%. M2 now holds 56% of what is left, most of it the eolKeepOut rule, shorts and rechecks beside the cells' pins, which the grid pitch does not touch. Not run: the rest of the detailed routing, and every stage after it.

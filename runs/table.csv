@@ -32,4 +32,5 @@ engine-grt-13b,branch of a447f6f,first global routing with routability-driven pl
 engine-grt-13c,branch of a447f6f,first global routing with routability-driven placement and 19.44 um side margins (trial),-58.1 before repair (estimate),-2545.9,-0.5 before repair (estimate),0,,"die 474.61 x 237.06 um; 651,137 um; M4 usage 19.5%",engine-grt-13.rst
 engine-grt-14,e71e472,global routing on the wider die,+5.1 after repair (estimate),0,-3.9 after repair (estimate),0,,"1,657 hold buffers; clock stage estimate 458.5 ps insertion, 81.6 ps skew",engine-grt-13.rst
 engine-drt-3,e71e472,detailed routing of engine-grt-14 (stopped in its second pass),,,,,"22,668 after the first pass (56 min), 17,747 at 30% of the second","14 threads, peak 22.1 GB; half the violations on M2",engine-drt-3.rst
-engine-grt-15,e71e472 with 5.4 um M5 straps,global routing with the kit's M5 strap pitch,+5.6 after repair (estimate),0,+2.1 after repair (estimate),0,,"20,754 via stacks in the spine, against 51,645; 1,603 hold buffers",engine-drt-3.rst
+engine-grt-15,703048f,global routing with the kit's M5 strap pitch,+5.6 after repair (estimate),0,+2.1 after repair (estimate),0,,"20,754 via stacks in the spine, against 51,645; 1,603 hold buffers",engine-drt-3.rst
+engine-drt-4,703048f,detailed routing of engine-grt-15 (stopped at the start of its second pass),,,,,"18,577 after the first pass (58 min), 56% of them on M2","14 threads, peak 20.9 GB",engine-drt-3.rst

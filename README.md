@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow (runs engine-grt-14 and engine-grt-15). It is not routed in detail, so it has no GDS or sign-off run yet. On the first 446 x 223 um die the detailed router could not clear the spine's middle within a session, and the top missed setup by about 100 ps on its one-cycle paths across the spine (runs engine-drt-2 and engine-grt-9). The die is now 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. At the end of global routing the top now meets setup (estimates, runs engine-grt-14 and engine-grt-15). Detailed routing still takes longer than a session (run engine-drt-3 and after). Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow (runs engine-grt-14 and engine-grt-15). It is not routed in detail, so it has no GDS or sign-off run yet. On the first 446 x 223 um die the detailed router could not clear the spine's middle within a session, and the top missed setup by about 100 ps on its one-cycle paths across the spine (runs engine-drt-2 and engine-grt-9). The die is now 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. At the end of global routing the top now meets setup (estimates, runs engine-grt-14 and engine-grt-15). Its detailed routing still takes longer than a session: the first pass leaves 18,577 violations, over half of them on M2 (run engine-drt-4). Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
@@ -17,7 +17,7 @@ Figures name the run in `runs/` and its commit. Figures of the top before detail
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit f9a9d62 |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit f9a9d62 |
 | Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.1 ps routed, sign-off | shard-2c, f9a9d62 |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +5.6 ps at the end of the global-route stage (estimate); -39.1 ps before repair; not routed in detail | engine-grt-15, e71e472 with 5.4 um M5 straps |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +5.6 ps at the end of the global-route stage (estimate); -39.1 ps before repair; not routed in detail | engine-grt-15, 703048f |
 | Host clock 2 ns | setup slack at least 0 | +100.9 ps on global-route parasitics before repair (estimate) | engine-grt-2 |
 | Hold at SS and FF | slack at least 0 | shard +13.4 ps at FF, sign-off; top +2.1 ps at the end of the global-route stage (estimate) | shard-2c, engine-grt-15 |
 | Core insertion delay | at most 595 ps, skew 100 ps | 464.6 ps with 88.5 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-grt-15 |
