@@ -84,3 +84,18 @@ Wire                       584,817 um          581,633 um
 =========================  ==================  ==================
 
 The violations on M3 and M4, where the stacks had stood, fell by 28 and 32%. M2 now holds 56% of what is left, most of it the eolKeepOut rule, shorts and rechecks beside the cells' pins, which the grid pitch does not touch. Not run: the rest of the detailed routing, and every stage after it.
+
+Run engine-drt-5
+----------------
+
+Detailed routing of engine-grt-15's database again, with 14 threads and a violation report after every pass, started at the opening of a working session so that it could run to its end. Its first pass repeated engine-drt-4's to the violation. The passes, from the router's log (elapsed minutes a pass; peak 29.5 GB in the seventh)::
+
+    pass   0        1       2       3      4      5      6
+    left   18,577   3,430   2,464   94     37     37     19
+    time   60:46    87:48   60:24   35:45  19:52   9:18   49:19
+
+After the seventh pass 19 are left: 11 metal spacing and 6 short markers on M1, and 2 metal spacing markers on M7. The wire is 581,185 um.
+
+Before the sixth pass the 37 left were 17 metal spacing and 13 short markers, 20 of them on M1 beside cell pins in the spine (for example round net17393, a hold buffer's net at x = 227 um, y = 89 um), six on the host's clock-gate nets (clknet_0 of u_host.u_queue entries 16 and 19) on M3 to M6, two where host_clk passes the DMA data ports, and two against VSS on M3.
+
+The run was still in its later passes when this record was written; its end, and every stage after it (fill, final database, GDS, views, extraction and the whole sign-off run), was not reached in this record's session.

@@ -9,6 +9,7 @@ read_sdc $::env(ENGINE_SDC)
 detailed_route \
   -output_drc $::env(ENGINE_DIR)/logs/drt_violations.rpt \
   -droute_end_iter 64 \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 # Check antennas and opens

@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow (runs engine-grt-14 and engine-grt-15). It is not routed in detail, so it has no GDS or sign-off run yet. On the first 446 x 223 um die the detailed router could not clear the spine's middle within a session, and the top missed setup by about 100 ps on its one-cycle paths across the spine (runs engine-drt-2 and engine-grt-9). The die is now 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. At the end of global routing the top now meets setup (estimates, runs engine-grt-14 and engine-grt-15). Its detailed routing still takes longer than a session: the first pass leaves 18,577 violations, over half of them on M2 (run engine-drt-4). Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow (runs engine-grt-14 and engine-grt-15). It is not routed in detail, so it has no GDS or sign-off run yet. On the first 446 x 223 um die the detailed router could not clear the spine's middle within a session, and the top missed setup by about 100 ps on its one-cycle paths across the spine (runs engine-drt-2 and engine-grt-9). The die is now 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. At the end of global routing the top now meets setup (estimates, runs engine-grt-14 and engine-grt-15). Its detailed routing takes most of a session: the first pass leaves 18,577 violations, over half of them on M2, and the seventh pass 19, after 5 h 27 min (runs engine-drt-4 and engine-drt-5). Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
