@@ -34,4 +34,4 @@ engine-grt-14,e71e472,global routing on the wider die,+5.1 after repair (estimat
 engine-drt-3,e71e472,detailed routing of engine-grt-14 (stopped in its second pass),,,,,"22,668 after the first pass (56 min), 17,747 at 30% of the second","14 threads, peak 22.1 GB; half the violations on M2",engine-drt-3.rst
 engine-grt-15,703048f,global routing with the kit's M5 strap pitch,+5.6 after repair (estimate),0,+2.1 after repair (estimate),0,,"20,754 via stacks in the spine, against 51,645; 1,603 hold buffers",engine-drt-3.rst
 engine-drt-4,703048f,detailed routing of engine-grt-15 (stopped at the start of its second pass),,,,,"18,577 after the first pass (58 min), 56% of them on M2","14 threads, peak 20.9 GB",engine-drt-3.rst
-engine-drt-5,COMMIT,detailed routing of engine-grt-15 (passes 0 to 6 of at most 64),,,,,"18,577 after the first pass, 3,430 after the second, 19 after the seventh","14 threads, peak 29.5 GB; 5 h 27 min to the end of the seventh pass",engine-drt-3.rst
+engine-drt-5,f8391eb,detailed routing of engine-grt-15 (passes 0 to 6 of at most 64),,,,,"18,577 after the first pass, 3,430 after the second, 19 after the seventh","14 threads, peak 29.5 GB; 5 h 27 min to the end of the seventh pass",engine-drt-3.rst
