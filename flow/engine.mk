@@ -38,12 +38,12 @@ $(EARLY_VIEWS)/flow_shard.lef: $(SHARD_PLACED) $(SUM_DIR)/engine-abstract.md5 $(
 	@test -s $@
 
 # Engine stages
-# $(1) script, $(2) database written, $(3) database or views read, $(4) committed files read
+# $(1) script, $(2) database written, $(3) database or views read, $(4) committed files read, $(5) extra environment
 define engine_stage
 $(eval $(call content_sum,engine-$(1),flow/engine/$(1).tcl $(4)))
 $(ENGINE_DIR)/$(2): $(3) $(SUM_DIR)/engine-$(1).md5 $(KIT_STAMP)
 	@echo "== engine stage $(1)"
-	$$(call engine_session,$(1),$(1))
+	$$(call engine_session,$(1),$(1),$(5))
 	@test -s $$@
 endef
 
@@ -62,7 +62,12 @@ $(eval $(call engine_stage,place,3_place.odb,$(ENGINE_DIR)/3_1_scan.odb $(SHARD_
 SHARD_FAST := $(SHARD_VIEWS)/flow_shard_fast.lib $(SHARD_DIR)/final.rpt
 $(eval $(call engine_stage,cts,4_cts.odb,$(ENGINE_DIR)/3_place.odb $(SHARD_FAST),constraints/flow_engine.sdc flow/engine/libraries.tcl))
 $(eval $(call engine_stage,grt,5_grt.odb,$(ENGINE_DIR)/4_cts.odb,constraints/flow_engine.sdc flow/engine/libraries.tcl))
-$(eval $(call engine_stage,drt,6_route.odb,$(ENGINE_DIR)/5_grt.odb,constraints/flow_engine.sdc flow/engine/libraries.tcl))
+# Detailed routing and its repair run with 14 threads, since the router's passes repeat exactly only at a fixed count.
+ENGINE_ROUTE_THREADS := 14
+$(eval $(call engine_stage,drt,6_1_route.odb,$(ENGINE_DIR)/5_grt.odb,constraints/flow_engine.sdc flow/engine/libraries.tcl,\
+  FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
+$(eval $(call engine_stage,drt_fix,6_route.odb,$(ENGINE_DIR)/6_1_route.odb,constraints/flow_engine.sdc flow/engine/libraries.tcl,\
+  FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
 $(eval $(call engine_stage,fill,7_fill.odb,$(ENGINE_DIR)/6_route.odb))
 $(eval $(call engine_stage,final,final.odb,$(ENGINE_DIR)/7_fill.odb,constraints/flow_engine.sdc flow/engine/libraries.tcl))
 $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.rpt: $(ENGINE_DIR)/final.odb ;

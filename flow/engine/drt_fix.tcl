@@ -1,0 +1,225 @@
+# Top routing repair, an ECO on the detailed router's database
+#
+# The router's later passes can stop on a few markers that they do not clear, such as M1 spacing and shorts
+# beside the pins of neighbouring cells in the spine (run engine-drt-5). Each round here reroutes the signal nets
+# named at the markers that are left, after the standard cells at each marker move by one site (two in the second
+# round), with every other cell locked, so that their pins meet new neighbours and get new access points; the
+# nets on those cells are rerouted too. Global routing follows each move incrementally. A round reruns the
+# router's first passes over the whole die, which is why there are only two. The stage fails if markers remain
+# after the last round.
+
+read_db $::env(ENGINE_DIR)/6_1_route.odb
+source [file join [file dirname [info script]] libraries.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set logs $::env(ENGINE_DIR)/logs
+
+# Markers of a violation report: type, layer, box in um, nets and instances named as sources
+proc read_markers {path} {
+  if {![file exists $path]} {
+    error "drt_fix: no violation report $path"
+  }
+  set f [open $path]
+  set lines [split [read $f] "\n"]
+  close $f
+  set markers {}
+  set current {}
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    } elseif {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      set current [dict create type $type nets {} insts {}]
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict lappend current nets $name
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+          dict lappend current insts $name
+        }
+      }
+    } elseif {[regexp {^\s*comment:} $line]} {
+      continue
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+                 x1 y1 x2 y2 layer]} {
+      if {$current eq ""} {
+        error "drt_fix: a box without a violation type in $path: $line"
+      }
+      dict set current box [list $x1 $y1 $x2 $y2]
+      dict set current layer $layer
+      lappend markers $current
+      set current {}
+    } else {
+      error "drt_fix: unparsed line in $path: $line"
+    }
+  }
+  return $markers
+}
+
+# A net or instance by the name that the report prints, which leaves out the database's escapes of brackets
+proc find_named {kind name} {
+  global block
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $object
+}
+
+# Signal nets named at the markers
+proc marker_nets {markers} {
+  global block
+  set nets {}
+  foreach marker $markers {
+    foreach name [dict get $marker nets] {
+      set net [find_named Net $name]
+      if {$net eq "NULL"} {
+        error "drt_fix: marker net $name is not in the database"
+      }
+      if {![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Movable standard cells named at a marker or overlapping its box, 0.1 um round
+proc marker_cells {markers} {
+  global block dbu
+  set cells {}
+  foreach marker $markers {
+    foreach name [dict get $marker insts] {
+      set inst [find_named Inst $name]
+      if {$inst ne "NULL"} {
+        lappend cells $inst
+      }
+    }
+    lassign [dict get $marker box] x1 y1 x2 y2
+    set margin [expr {round(0.1 * $dbu)}]
+    set lx [expr {round($x1 * $dbu) - $margin}]
+    set ly [expr {round($y1 * $dbu) - $margin}]
+    set ux [expr {round($x2 * $dbu) + $margin}]
+    set uy [expr {round($y2 * $dbu) + $margin}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] <= $ux && [$box xMax] >= $lx && [$box yMin] <= $uy && [$box yMax] >= $ly} {
+        lappend cells $inst
+      }
+    }
+  }
+  set movable {}
+  foreach inst [lsort -unique $cells] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+      lappend movable $inst
+    }
+  }
+  return $movable
+}
+
+# Signal nets on a cell's pins
+proc cell_nets {cells} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Move the given cells by padding them, with every other cell locked
+proc move_cells {cells sites} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # The placer's own command takes the cells by name, which the database's escapes break, so pad them directly
+  foreach inst $cells {
+    dpl::set_padding_inst $inst $sites $sites
+  }
+  set before [dict create]
+  foreach inst $cells {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  foreach inst $cells {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  foreach inst $cells {
+    if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
+      incr moved
+    }
+  }
+  puts "drt_fix: $moved of [llength $cells] cells moved with $sites sites of padding"
+}
+
+# Route again after the wires of the given nets are removed
+# A pin without an access point (DRT-1231) on a net that was not touched stops the router; that net is then
+# rerouted as well, and the router runs again.
+proc reroute {nets report} {
+  global block
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    if {![catch {detailed_route -output_drc $report -droute_end_iter 16 -verbose 1} message]} {
+      return
+    }
+    if {![regexp {DRT-1231} $message] || ![regexp {net (\S+)} $message -> name]} {
+      error "drt_fix: detailed routing stopped: $message"
+    }
+    set net [find_named Net $name]
+    if {$net eq "NULL"} {
+      error "drt_fix: detailed routing stopped on $name, which is not a net: $message"
+    }
+    puts "drt_fix: DRT-1231 on $name, rerouting it as well"
+    set nets [lsort -unique [concat $nets [list $net]]]
+  }
+  error "drt_fix: detailed routing stopped three times on pins without access"
+}
+
+set report $logs/drt_violations.rpt
+set markers [read_markers $report]
+puts "drt_fix: [llength $markers] markers from detailed routing"
+set round 0
+while {[llength $markers] > 0 && $round < 2} {
+  incr round
+  set nets [marker_nets $markers]
+  set cells [marker_cells $markers]
+  global_route -start_incremental
+  move_cells $cells $round
+  set nets [lsort -unique [concat $nets [cell_nets $cells]]]
+  global_route -end_incremental
+  puts "drt_fix: round $round reroutes [llength $nets] nets"
+  set report $logs/drt_fix_violations_$round.rpt
+  reroute $nets $report
+  set markers [read_markers $report]
+  puts "drt_fix: [llength $markers] markers after round $round"
+}
+
+check_antennas -report_file $logs/drt_fix_antennas.rpt
+if {![design_is_routed]} {
+  error "drt_fix: some nets are not routed"
+}
+if {[llength $markers]} {
+  write_db $::env(ENGINE_DIR)/6_route.failed.odb
+  error "drt_fix: [llength $markers] markers left after $round rounds"
+}
+write_db $::env(ENGINE_DIR)/6_route.odb
