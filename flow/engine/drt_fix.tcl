@@ -167,6 +167,118 @@ proc move_cells {cells sites} {
   puts "drt_fix: $moved of [llength $cells] cells moved with $sites sites of padding"
 }
 
+# Ports whose pins meet a marker at the die edge
+# place_pins can put a data pin on each track beside a clock pin, whose non-default rule and long pin then break
+# the parallel-run spacing to both (run engine-drt-6: host_clk between dma_in_data[6] and dma_out_data[15] on M7).
+# Such a port is the one named at the most edge markers. Its pin moves along the same edge, on the same layer and
+# with the same size, to the track nearest its loads that has no other pin within 1 um either side, and its net
+# is connected again so that incremental global routing takes it up.
+proc move_edge_ports {markers} {
+  global block dbu
+  set die [$block getDieArea]
+  set edge_margin [expr {round(0.6 * $dbu)}]
+  set counts [dict create]
+  foreach marker $markers {
+    lassign [dict get $marker box] x1 y1 x2 y2
+    if {round($y2 * $dbu) < [$die yMax] - $edge_margin && round($y1 * $dbu) > [$die yMin] + $edge_margin} {
+      continue
+    }
+    foreach name [dict get $marker nets] {
+      set bterm [find_named BTerm $name]
+      if {$bterm ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+        dict incr counts $name
+      }
+    }
+  }
+  set moved {}
+  set handled {}
+  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing [dict get $counts]] {
+    set bterm [find_named BTerm $name]
+    set net [$bterm getNet]
+    # a neighbour of a port already moved is left in place
+    if {[lsearch -exact $handled $name] >= 0} continue
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+      error "drt_fix: port $name has other than one pin box"
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    if {[$box yMax] != [$die yMax] && [$box yMin] != [$die yMin]} {
+      puts "drt_fix: port $name is not on the north or south edge, left in place"
+      continue
+    }
+    # loads' centre along the edge
+    set sum 0
+    set n 0
+    foreach iterm [$net getITerms] {
+      set bbox [[$iterm getInst] getBBox]
+      incr sum [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      incr n
+    }
+    if {$n == 0} {
+      error "drt_fix: port $name drives nothing"
+    }
+    set centre [expr {$sum / $n}]
+    # other pins on the same edge and layer
+    set others {}
+    foreach other [$block getBTerms] {
+      if {$other eq $bterm} continue
+      foreach bpin [$other getBPins] {
+        foreach obox [$bpin getBoxes] {
+          if {[$obox getTechLayer] eq $layer && [$obox yMax] == [$box yMax]} {
+            lappend others [list [$obox xMin] [$obox xMax]]
+          }
+        }
+      }
+    }
+    set pitch [$layer getPitchX]
+    set offset [expr {[$box xMin] % $pitch}]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set clear [expr {round(1.0 * $dbu)}]
+    set best ""
+    for {set step 0} {$step < 20000 && $best eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set x [expr {(($centre / $pitch) + $sign * $step) * $pitch + $offset}]
+        if {$x < [$die xMin] + $clear || $x + $width > [$die xMax] - $clear} continue
+        set free 1
+        foreach other $others {
+          if {[lindex $other 1] > $x - $clear && [lindex $other 0] < $x + $width + $clear} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best $x
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "drt_fix: no clear track on the edge for port $name"
+    }
+    set old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set dx [expr {$best - [$box xMin]}]
+    set bpin [lindex $bpins 0]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {[lindex $old 0] + $dx}] [lindex $old 1] [expr {[lindex $old 2] + $dx}] [lindex $old 3]
+    $bpin setPlacementStatus $status
+    $bterm disconnect
+    $bterm connect $net
+    puts [format "drt_fix: port %s moved from x %.3f to %.3f um on %s" $name \
+      [expr {[lindex $old 0] / double($dbu)}] [expr {$best / double($dbu)}] [$layer getName]]
+    lappend moved $net
+    # the ports that shared its markers stay where they are
+    foreach marker $markers {
+      if {[lsearch -exact [dict get $marker nets] $name] >= 0} {
+        lappend handled {*}[dict get $marker nets]
+      }
+    }
+  }
+  return $moved
+}
+
 # Route again after the wires of the given nets are removed
 # A pin without an access point (DRT-1231) on a net that was not touched stops the router; that net is then
 # rerouted as well, and the router runs again.
@@ -205,7 +317,7 @@ while {[llength $markers] > 0 && $round < 2} {
   set cells [marker_cells $markers]
   global_route -start_incremental
   move_cells $cells $round
-  set nets [lsort -unique [concat $nets [cell_nets $cells]]]
+  set nets [lsort -unique [concat $nets [cell_nets $cells] [move_edge_ports $markers]]]
   global_route -end_incremental
   puts "drt_fix: round $round reroutes [llength $nets] nets"
   set report $logs/drt_fix_violations_$round.rpt
