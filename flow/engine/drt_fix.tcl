@@ -280,11 +280,12 @@ proc move_edge_ports {markers} {
 }
 
 # Route again after the wires of the given nets are removed
-# A pin without an access point (DRT-1231) on a net that was not touched stops the router; that net is then
-# rerouted as well, and the router runs again.
+# A pin without an access point (DRT-1231) on a net that was not touched stops the router at the end of its first
+# pass. The router names the pin only in the log, which the make recipe writes to logs/drt_fix.log, so the pin is
+# read from there; its net is rerouted as well, and the router runs again.
 proc reroute {nets report} {
-  global block
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  global block logs
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
     foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -294,17 +295,40 @@ proc reroute {nets report} {
     if {![catch {detailed_route -output_drc $report -droute_end_iter 16 -verbose 1} message]} {
       return
     }
-    if {![regexp {DRT-1231} $message] || ![regexp {net (\S+)} $message -> name]} {
+    if {![regexp {DRT-1231} $message]} {
       error "drt_fix: detailed routing stopped: $message"
     }
-    set net [find_named Net $name]
-    if {$net eq "NULL"} {
-      error "drt_fix: detailed routing stopped on $name, which is not a net: $message"
+    after 2000
+    set log $logs/drt_fix.log
+    if {![file exists $log]} {
+      error "drt_fix: DRT-1231, and no log $log to read the pin from"
     }
-    puts "drt_fix: DRT-1231 on $name, rerouting it as well"
-    set nets [lsort -unique [concat $nets [list $net]]]
+    set f [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $f]]
+    close $f
+    set added 0
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [find_named Inst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "drt_fix: DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "drt_fix: DRT-1231 names $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      if {[lsearch -exact $nets $net] < 0} {
+        puts "drt_fix: DRT-1231 on $pin, rerouting [$net getName] as well"
+        lappend nets $net
+        incr added
+      }
+    }
+    if {!$added} {
+      error "drt_fix: DRT-1231 again on no new pin"
+    }
   }
-  error "drt_fix: detailed routing stopped three times on pins without access"
+  error "drt_fix: detailed routing stopped four times on pins without access"
 }
 
 set report $logs/drt_violations.rpt
