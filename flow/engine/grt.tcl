@@ -108,8 +108,14 @@ write_db $::env(ENGINE_DIR)/5_grt_hold.odb
 
 # Repair what the hold buffers cost setup
 # What the bounded repairs leave goes to the ECO on the routed database, whose extracted parasitics read better
-# than the router's estimate.
+# than the router's estimate. The repair's new and resized cells are then legalized and their nets rerouted: left
+# as they were, nine of them overlapped their neighbours (run engine-drt-6), the detailed router met M1 shorts and
+# spacing at them, and the filler stage's placement check failed.
 repair_timing -setup -setup_margin 5 -max_iterations 300
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_setup.rpt
+check_placement -verbose
 
 # Judge timing here, before detailed routing
 estimate_parasitics -global_routing

@@ -57,6 +57,12 @@ set_io_pin_constraint -region bottom:[expr {$middle - 48}]-[expr {$middle + 48}]
   -pin_names [get_ports {scan_*}]
 
 # Place the rest on M4 and M6 at the sides, M7 at the top and bottom
-place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance 2 -min_distance_in_tracks
+# No other pin comes within 1 um of a clock pin. The clock nets' non-default rule and their long pins break the
+# parallel-run spacing to a data pin on the next track (host_clk between two DMA data pins, run engine-drt-6).
+set clock_keepouts {}
+foreach x [list $track [expr {$track - 2.048}]] {
+  lappend clock_keepouts -exclude top:[expr {$x - 1.0}]-[expr {$x + 1.032}]
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance 2 -min_distance_in_tracks {*}$clock_keepouts
 
 write_db $::env(ENGINE_DIR)/2_3_pins.odb
