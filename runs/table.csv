@@ -35,3 +35,6 @@ engine-drt-3,e71e472,detailed routing of engine-grt-14 (stopped in its second pa
 engine-grt-15,703048f,global routing with the kit's M5 strap pitch,+5.6 after repair (estimate),0,+2.1 after repair (estimate),0,,"20,754 via stacks in the spine, against 51,645; 1,603 hold buffers",engine-drt-3.rst
 engine-drt-4,703048f,detailed routing of engine-grt-15 (stopped at the start of its second pass),,,,,"18,577 after the first pass (58 min), 56% of them on M2","14 threads, peak 20.9 GB",engine-drt-3.rst
 engine-drt-5,f8391eb,detailed routing of engine-grt-15 (passes 0 to 6 of at most 64),,,,,"18,577 after the first pass, 3,430 after the second, 19 after the seventh","14 threads, peak 29.5 GB; 5 h 27 min to the end of the seventh pass",engine-drt-3.rst
+shard-2d,b982a88,whole sign-off (SIGNOFF PASS; rebuild on a replacement machine),+65.6 (sign-off),0,+13.3 (FF),0,0,"utilization 52.0%, 10,094 cells; VSS drop 0.327%",engine-route-1.rst
+engine-grt-16,b982a88,global routing (rebuild on shard-2d's views),+5.2 after repair (estimate),0,+4.6 after repair (estimate),0,,"1,622 hold buffers; clock stage estimate 458.9 ps insertion, 82.8 ps skew",engine-route-1.rst
+engine-drt-6,e34b59d,detailed routing of engine-grt-16 to its end (passes 0 to 7),,,,,"18,662 after the first pass, 8 after the eighth","14 threads, 1 h 44 min, peak 23.1 GB; 579,940 um; nine overlapping cells from the last setup repair at global routing",engine-route-1.rst

@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS. The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow (runs engine-grt-14 and engine-grt-15). It is not routed in detail, so it has no GDS or sign-off run yet. On the first 446 x 223 um die the detailed router could not clear the spine's middle within a session, and the top missed setup by about 100 ps on its one-cycle paths across the spine (runs engine-drt-2 and engine-grt-9). The die is now 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. At the end of global routing the top now meets setup (estimates, runs engine-grt-14 and engine-grt-15). Its detailed routing takes most of a session: the first pass leaves 18,577 violations, over half of them on M2, and the seventh pass 19, after 5 h 27 min (runs engine-drt-4 and engine-drt-5). Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d, rebuilt from the committed scripts on a replacement machine). The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and meets setup and hold on the router's estimates (run engine-grt-16). It has no final database, GDS or sign-off run yet. The die is 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. The top's detailed routing now runs to its end in 1 h 44 min and leaves 8 markers (run engine-drt-6). Their two causes lay outside the router, cells that the last setup repair at global routing left overlapping and data pins on the tracks beside the host clock pin, and both are fixed in the scripts; the routing on the fixed scripts had not ended when this was written (run engine-grt-17). A repair stage after the router (`flow/engine/drt_fix.tcl`) moves the cells and port pins at any markers left and reroutes their nets. Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
@@ -16,17 +16,17 @@ Figures name the run in `runs/` and its commit. Figures of the top before detail
 |---|---|---|---|
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit f9a9d62 |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit f9a9d62 |
-| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.1 ps routed, sign-off | shard-2c, f9a9d62 |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +5.6 ps at the end of the global-route stage (estimate); -39.1 ps before repair; not routed in detail | engine-grt-15, 703048f |
+| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.6 ps routed, sign-off (+65.1 ps in shard-2c) | shard-2d, b982a88 |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +5.2 ps at the end of the global-route stage (estimate); -54.6 ps before repair; routed in detail with 8 markers, not extracted | engine-grt-16, engine-drt-6, b982a88 and e34b59d |
 | Host clock 2 ns | setup slack at least 0 | +100.9 ps on global-route parasitics before repair (estimate) | engine-grt-2 |
-| Hold at SS and FF | slack at least 0 | shard +13.4 ps at FF, sign-off; top +2.1 ps at the end of the global-route stage (estimate) | shard-2c, engine-grt-15 |
-| Core insertion delay | at most 595 ps, skew 100 ps | 464.6 ps with 88.5 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-grt-15 |
+| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF, sign-off; top +4.6 ps at the end of the global-route stage (estimate) | shard-2d, engine-grt-16 |
+| Core insertion delay | at most 595 ps, skew 100 ps | 458.9 ps with 82.8 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-grt-16 |
 | Host insertion delay | at most 350 ps | 201.3 ps at the latest host flop (estimate, clock-stage skew report) | engine-cts-3 |
 | SLVT share | at most 35% of instances | 9.6% of 110,711 cells (top after its tree, eight routed shards) | `scripts/slvt_share.py`, engine-cts-3, shard-2c |
-| Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2c |
+| Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2d |
 | Channels between shards | at most 12 um | 11.83 um | engine-cts-2 |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed globally on M2 to M7, and its detailed passes used M2 to M7 | shard-2c, engine-grt-15, engine-drt-3 |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD (estimate, typical-only SRAM power); top not run | shard-2c |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed in detail on M2 to M7 (760 um on M7) | shard-2d, engine-drt-6 |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD (estimate, typical-only SRAM power); top not run | shard-2d |
 | No 256x64 macro | none anywhere | none in the trimmed kit, the netlists, the shard's database, GDS and views; the check still fails, since the top's database and GDS do not exist yet | `make kit`, `make no-256x64` |
 | Scan chains | every chain shifts | 37 of 37 chains shift on the top's clock-tree netlist with the routed shard | `scripts/scan_shift.py`, engine-cts-3, shard-2c |
 | Shard size | 44,000 cells | 6,487 synthesized | shard-2c |
