@@ -90,3 +90,20 @@ Repair stage, first run
 The repair stage (``flow/engine/drt_fix.tcl``, commit 0a9be33) read the 8 markers, moved the 4 cells at them by one site with every other cell locked, moved the ``host_clk`` pin from x = 235.264 to 249.856 um on M7 (the clear track nearest its load), and rerouted 14 nets. The router's first pass in this mode again worked over the whole die: 17.5 minutes, 2,647 violations at 90%. It then stopped with ``DRT-1231`` on ``u_host.u_out_fifo.g_word[5].word[32]/SE``, a pin on a net that the stage had not touched. The stage now reads such a pin from its log and reroutes its net too (commit dd1cdc2). Its second run was stopped after ten minutes, once the overlaps above were found, since the five overlaps away from the markers would fail the filler stage whatever the repair did.
 
 A repair round of this kind costs about as much as the router's first passes, so the stage is a fallback; the two causes are removed at their source.
+
+Run engine-grt-17
+-----------------
+
+The stages from pin placement to global routing ran again with 8 threads on the scripts of commit 0ed8256, in 27 minutes. The tracks within 1 um of both clock pins now hold no other pin (``dma_out_data[105]`` ends 1.056 um west of ``host_clk``, ``dma_in_data[10]`` 1.056 um east of ``clk``). The global-route stage's placement check now runs after its last repair and passes::
+
+    cts: 125 trim and 0 balancing buffers; estimated core insertion 452.8 ps, skew 76.4 ps
+    cts: setup WNS 3.6 ps, TNS 0.0 ps (slow); hold WNS 6.2 ps, TNS 0.0 ps (both corners)
+    grt: before repair, setup WNS -55.0 ps, TNS -3474.6 ps; hold WNS -10.5 ps, TNS -64.1 ps
+    [INFO RSZ-0032] Inserted 1573 hold buffers.
+    grt: after hold repair, setup WNS -32.3 ps, TNS -214.7 ps; hold WNS 5.7 ps, TNS 0.0 ps
+    grt: setup WNS 6.5 ps, TNS 0.0 ps (slow); hold WNS 5.7 ps, TNS 0.0 ps (both corners)
+
+The legalization after the last setup repair cost no slack: the stage ends at +6.5 ps setup and +5.7 ps hold (estimates), against +5.2 and +4.6 ps in run engine-grt-16.
+
+.. image:: pictures/engine-grt-17.png
+   :width: 100%

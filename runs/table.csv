@@ -38,3 +38,4 @@ engine-drt-5,f8391eb,detailed routing of engine-grt-15 (passes 0 to 6 of at most
 shard-2d,b982a88,whole sign-off (SIGNOFF PASS; rebuild on a replacement machine),+65.6 (sign-off),0,+13.3 (FF),0,0,"utilization 52.0%, 10,094 cells; VSS drop 0.327%",engine-route-1.rst
 engine-grt-16,b982a88,global routing (rebuild on shard-2d's views),+5.2 after repair (estimate),0,+4.6 after repair (estimate),0,,"1,622 hold buffers; clock stage estimate 458.9 ps insertion, 82.8 ps skew",engine-route-1.rst
 engine-drt-6,e34b59d,detailed routing of engine-grt-16 to its end (passes 0 to 7),,,,,"18,662 after the first pass, 8 after the eighth","14 threads, 1 h 44 min, peak 23.1 GB; 579,940 um; nine overlapping cells from the last setup repair at global routing",engine-route-1.rst
+engine-grt-17,0ed8256,global routing with the last repair legalized and the clock pins kept clear,+6.5 after repair (estimate),0,+5.7 after repair (estimate),0,,"1,573 hold buffers; clock stage estimate 452.8 ps insertion, 76.4 ps skew; placement check passes",engine-route-1.rst
