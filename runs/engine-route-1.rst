@@ -107,3 +107,14 @@ The legalization after the last setup repair cost no slack: the stage ends at +6
 
 .. image:: pictures/engine-grt-17.png
    :width: 100%
+
+Run engine-drt-7
+----------------
+
+Detailed routing of engine-grt-17's database (commit 0ed8256), with 14 threads, started in the same session. The passes, from the router's log (elapsed minutes a pass)::
+
+    pass   0        1       2       3      4      5
+    left   19,484   3,475   2,371   84     8      3
+    time   21:07    33:00   21:24   12:50  10:45  0:30
+
+After pass 5, no marker is on M1 or M7. The three left are M3 spacing and a short against VSS (nets net10623 and net7524) and an M2 short between net7571 and net8779, against 12 after pass 5 in run engine-drt-6. Passes 6 and 7 were still running when this record was written; the end of the run, the repair stage and every stage after it were not reached in this record's session.
