@@ -111,10 +111,10 @@ The legalization after the last setup repair cost no slack: the stage ends at +6
 Run engine-drt-7
 ----------------
 
-Detailed routing of engine-grt-17's database (commit 0ed8256), with 14 threads, started in the same session. The passes, from the router's log (elapsed minutes a pass)::
+Detailed routing of engine-grt-17's database (commit 0ed8256), with 14 threads, started in the same session. It ended with no violation after its seventh pass, in 1 h 43 min with a peak of 23.0 GB, and the antenna check after it found no violation. The passes, from the router's log (elapsed minutes a pass)::
 
-    pass   0        1       2       3      4      5
-    left   19,484   3,475   2,371   84     8      3
-    time   21:07    33:00   21:24   12:50  10:45  0:30
+    pass   0        1       2       3      4      5      6
+    left   19,484   3,475   2,371   84     8      3      0
+    time   21:07    33:00   21:24   12:50  10:45  0:30   2:58
 
-After pass 5, no marker is on M1 or M7. The three left are M3 spacing and a short against VSS (nets net10623 and net7524) and an M2 short between net7571 and net8779, against 12 after pass 5 in run engine-drt-6. Passes 6 and 7 were still running when this record was written; the end of the run, the repair stage and every stage after it were not reached in this record's session.
+The wire comes to 580,912 um. The three markers left after pass 5 were M3 spacing and a short against VSS (nets net10623 and net7524) and an M2 short between net7571 and net8779; none was on M1 or M7. Run engine-drt-6 had 12 after the same pass and 8 at its end. The routed database (``6_1_route.odb``) was written at the end of the session; the repair stage, which passes a database without markers through, and every stage after it (fill, final database, GDS, views and the whole sign-off run) were not reached in this record's session.

@@ -39,4 +39,4 @@ shard-2d,b982a88,whole sign-off (SIGNOFF PASS; rebuild on a replacement machine)
 engine-grt-16,b982a88,global routing (rebuild on shard-2d's views),+5.2 after repair (estimate),0,+4.6 after repair (estimate),0,,"1,622 hold buffers; clock stage estimate 458.9 ps insertion, 82.8 ps skew",engine-route-1.rst
 engine-drt-6,e34b59d,detailed routing of engine-grt-16 to its end (passes 0 to 7),,,,,"18,662 after the first pass, 8 after the eighth","14 threads, 1 h 44 min, peak 23.1 GB; 579,940 um; nine overlapping cells from the last setup repair at global routing",engine-route-1.rst
 engine-grt-17,0ed8256,global routing with the last repair legalized and the clock pins kept clear,+6.5 after repair (estimate),0,+5.7 after repair (estimate),0,,"1,573 hold buffers; clock stage estimate 452.8 ps insertion, 76.4 ps skew; placement check passes",engine-route-1.rst
-engine-drt-7,0ed8256,detailed routing of engine-grt-17 (passes 0 to 5 of 7),,,,,"19,484 after the first pass, 3 after the sixth (12 in engine-drt-6), none on M1 or M7","14 threads; passes 0 to 5 in 1 h 40 min",engine-route-1.rst
+engine-drt-7,0ed8256,detailed routing of engine-grt-17 to its end,,,,,"0 after the seventh pass (19,484 after the first); no antenna violation","14 threads, 1 h 43 min, peak 23.0 GB; 580,912 um",engine-route-1.rst

@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d, rebuilt from the committed scripts on a replacement machine). The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and meets setup and hold on the router's estimates (run engine-grt-16). It has no final database, GDS or sign-off run yet. The die is 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. The top's detailed routing now runs to its end in 1 h 44 min and leaves 8 markers (run engine-drt-6). Their two causes lay outside the router, cells that the last setup repair at global routing left overlapping and data pins on the tracks beside the host clock pin, and both are fixed in the scripts; on the fixed scripts the routing left 3 markers after its sixth pass, none on M1 or M7, against 12 before the fixes, and had not ended when this was written (runs engine-grt-17 and engine-drt-7). A repair stage after the router (`flow/engine/drt_fix.tcl`) moves the cells and port pins at any markers left and reroutes their nets. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d, rebuilt from the committed scripts on a replacement machine). The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and meets setup and hold on the router's estimates (run engine-grt-16). It has no final database, GDS or sign-off run yet. The die is 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. The top's detailed routing now runs to its end in 1 h 44 min and leaves 8 markers (run engine-drt-6). Their two causes lay outside the router, cells that the last setup repair at global routing left overlapping and data pins on the tracks beside the host clock pin, and both are fixed in the scripts; on the fixed scripts the detailed routing ends with no violation after its seventh pass, in 1 h 43 min (runs engine-grt-17 and engine-drt-7); fill, the final database, GDS and the top's sign-off run come next. A repair stage after the router (`flow/engine/drt_fix.tcl`) moves the cells and port pins at any markers left and reroutes their nets. Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
