@@ -16,57 +16,8 @@ read_sdc $::env(ENGINE_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set logs $::env(ENGINE_DIR)/logs
-
-# Markers of a violation report: type, layer, box in um, nets and instances named as sources
-proc read_markers {path} {
-  if {![file exists $path]} {
-    error "drt_fix: no violation report $path"
-  }
-  set f [open $path]
-  set lines [split [read $f] "\n"]
-  close $f
-  set markers {}
-  set current {}
-  foreach line $lines {
-    if {[string trim $line] eq ""} {
-      continue
-    } elseif {[regexp {^violation type:\s*(.*)$} $line -> type]} {
-      set current [dict create type $type nets {} insts {}]
-    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          dict lappend current nets $name
-        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-          dict lappend current insts $name
-        }
-      }
-    } elseif {[regexp {^\s*comment:} $line]} {
-      continue
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
-                 x1 y1 x2 y2 layer]} {
-      if {$current eq ""} {
-        error "drt_fix: a box without a violation type in $path: $line"
-      }
-      dict set current box [list $x1 $y1 $x2 $y2]
-      dict set current layer $layer
-      lappend markers $current
-      set current {}
-    } else {
-      error "drt_fix: unparsed line in $path: $line"
-    }
-  }
-  return $markers
-}
-
-# A net or instance by the name that the report prints, which leaves out the database's escapes of brackets
-proc find_named {kind name} {
-  global block
-  set object [$block find$kind $name]
-  if {$object eq "NULL"} {
-    set object [$block find$kind [string map {[ \\[ ] \\]} $name]]
-  }
-  return $object
-}
+set stage drt_fix
+source [file join [file dirname [info script]] reroute.tcl]
 
 # Signal nets named at the markers
 proc marker_nets {markers} {
@@ -277,58 +228,6 @@ proc move_edge_ports {markers} {
     }
   }
   return $moved
-}
-
-# Route again after the wires of the given nets are removed
-# A pin without an access point (DRT-1231) on a net that was not touched stops the router at the end of its first
-# pass. The router names the pin only in the log, which the make recipe writes to logs/drt_fix.log, so the pin is
-# read from there; its net is rerouted as well, and the router runs again.
-proc reroute {nets report} {
-  global block logs
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 16 -verbose 1} message]} {
-      return
-    }
-    if {![regexp {DRT-1231} $message]} {
-      error "drt_fix: detailed routing stopped: $message"
-    }
-    after 2000
-    set log $logs/drt_fix.log
-    if {![file exists $log]} {
-      error "drt_fix: DRT-1231, and no log $log to read the pin from"
-    }
-    set f [open $log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $f]]
-    close $f
-    set added 0
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [find_named Inst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "drt_fix: DRT-1231 names $pin, whose instance is not in the database"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "drt_fix: DRT-1231 names $pin, which has no net"
-      }
-      set net [$iterm getNet]
-      if {[lsearch -exact $nets $net] < 0} {
-        puts "drt_fix: DRT-1231 on $pin, rerouting [$net getName] as well"
-        lappend nets $net
-        incr added
-      }
-    }
-    if {!$added} {
-      error "drt_fix: DRT-1231 again on no new pin"
-    }
-  }
-  error "drt_fix: detailed routing stopped four times on pins without access"
 }
 
 set report $logs/drt_violations.rpt
