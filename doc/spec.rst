@@ -346,9 +346,9 @@ The skew includes the registers inside the shards, so you measure it on the flat
 Power
 -----
 
-The shard's grid runs from the M1 rails up to straps on M6, where its VDD and VSS pins are. M5 straps cross the macros' M4 supply pins at a closer pitch than elsewhere, because at the stock pitch the drop over a macro is estimated just above the shard's share. The top adds M7 straps over the shards, which connect to the shard pins, and a mesh on M8 and M9.
+The shard's grid runs from the M1 rails up to straps on M6, where its VDD and VSS pins are. M5 straps cross the macros' M4 supply pins at a closer pitch than elsewhere, because at the stock pitch the drop over a macro is estimated just above the shard's share. The top adds M7 straps over the whole die, 0.544 um wide with a pair every 5.12 um, which connect to the shard pins, and a mesh of 1.8 um straps on M8 and M9 with a pair every 6 um. Each shard draws about 50 mW through its pins, so the shards set the top's drop, and the M7 pitch and the mesh width are chosen for them.
 
-Power enters through one VDD and one VSS bump in each 40 x 40 um tile, 11 x 5 tiles centred on the built die. Sign-off takes each bump as a source on the M9 straps under it.
+Power enters through one VDD and one VSS bump in each 40 x 40 um tile, 11 x 5 tiles centred on the built die. In a tile the two bumps sit at a quarter and three quarters of its width, and they swap places from one row of tiles to the next, so that every shard has bumps of both supplies above it. Sign-off takes each bump as a source on the M9 straps under it.
 
 The static IR drop is at most 2% per rail. The drops of the two levels add, so the shard is allowed 0.5% and the top 1.5%. Each macro counts as 3 mW at full access rate, 192 mW for the 64 macros. The logic's activity comes from the sustained workload run of the testbench.
 

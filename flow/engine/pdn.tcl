@@ -19,11 +19,16 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
 # M7 straps over everything, the shards included
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.576 -pitch 10.24 -offset 2.0
+# Each shard draws 50 mW through its M6 pins, a sixth more per area than the die's mean. At a 10.24 um pitch on M7
+# and 1.6 um straps every 8 um on M8 and M9, its drop from the bumps reached 16.4 mV on VSS and 15.1 mV on VDD
+# against the top's 10.5 mV (run engine-route-2). Twice the M7 straps, M8 and M9 straps of 1.8 um every 6 um, and
+# bumps that swap places in alternate rows bring the shards to 8.1 mV in the same analysis with the shards' power
+# alone.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.016 -pitch 5.12 -offset 2.0
 
 # Main mesh on M8 and M9
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 
 # Vias between the layers
 # The V6 cuts are spread to 80 nm and the V8 cuts to 114 nm, since pdngen's default arrays break the deck's cut spacing there.
@@ -42,8 +47,9 @@ add_pdn_connect -grid shards -layers {M6 M7} -cut_pitch 0.08
 pdngen
 
 # List the feed points for the drop analysis
-# Each 40 um tile has one VDD and one VSS bump, 16 um wide, at a quarter and three quarters of its width. A bump feeds
-# every M9 strap of its net that crosses it, at three points along the strap.
+# Each 40 um tile has one VDD and one VSS bump, 16 um wide, at a quarter and three quarters of its width, and the two
+# swap places from one row of tiles to the next. A bump feeds every M9 strap of its net that crosses it, at three
+# points along the strap.
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
@@ -67,7 +73,7 @@ foreach net {VDD VSS} offset {10 30} {
   set points {}
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-      set bump_x [expr {$x0 + 40 * $column + $offset}]
+      set bump_x [expr {$x0 + 40 * $column + ($row % 2 ? 40 - $offset : $offset)}]
       set bump_y [expr {$y0 + 40 * $row + 20}]
       foreach strap $straps {
         lassign $strap x bottom top

@@ -46,10 +46,13 @@ foreach name $shards {
 }
 
 # Cut the rows under each shard with a keep-out, then add taps
+# The keep-out is one row deeper above and below a shard than the power grid's halo. With both at 1.08 um the
+# spine's edge rows had their outer VDD rail on the grid's boundary, where no strap reached it, and sign-off read
+# 20.2 mV of drop on it (run engine-route-2).
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1.08 -halo_width_y 1.08
+  -halo_width_x 1.08 -halo_width_y 1.35
 
 # Keep the top's logic on the spine
 # Soft blockages cover both shard rows with their channels and margins. The placer keeps logic out of them, while buffers, taps and fill may still go there.
