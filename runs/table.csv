@@ -41,3 +41,4 @@ engine-drt-6,e34b59d,detailed routing of engine-grt-16 to its end (passes 0 to 7
 engine-grt-17,0ed8256,global routing with the last repair legalized and the clock pins kept clear,+6.5 after repair (estimate),0,+5.7 after repair (estimate),0,,"1,573 hold buffers; clock stage estimate 452.8 ps insertion, 76.4 ps skew; placement check passes",engine-route-1.rst
 engine-drt-7,0ed8256,detailed routing of engine-grt-17 to its end,,,,,"0 after the seventh pass (19,484 after the first); no antenna violation","14 threads, 1 h 43 min, peak 23.0 GB; 580,912 um",engine-route-1.rst
 engine-route-2,f6be442,GDS and whole sign-off without drc (fails slack; ir; port skew; slew; structure),-27.9 (sign-off),-147.5,+4.5 (sign-off),,not run,"53,588 top cells, 426.5 mW; drop VDD 2.88%, VSS 2.35%",engine-route-2.rst
+engine-route-3,764cb86,detailed routing and the ECO stage's repair; ir on the routed database,+4.8 at global routing (estimate); -24.5 extracted before the ECO,,-5.9 at global routing (estimate),0,"0 after the seventh pass","581,182 um; drop 1.14% VDD, 1.08% VSS (estimates)",engine-route-3.rst

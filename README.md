@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d, rebuilt from the committed scripts on a replacement machine). The top is placed on the shard's routed views, has its clock trees, and its global-route stage ends without overflow and meets setup and hold on the router's estimates (run engine-grt-16). It has no final database, GDS or sign-off run yet. The die is 474.6 x 237.1 um with a 65.8 um spine, the placer spreads the spine logic by routability, and the top's M5 power straps keep the kit's 5.4 um pitch. The top's detailed routing now runs to its end in 1 h 44 min and leaves 8 markers (run engine-drt-6). Their two causes lay outside the router, cells that the last setup repair at global routing left overlapping and data pins on the tracks beside the host clock pin, and both are fixed in the scripts; on the fixed scripts the detailed routing ends with no violation after its seventh pass, in 1 h 43 min (runs engine-grt-17 and engine-drt-7); fill, the final database, GDS and the top's sign-off run come next. A repair stage after the router (`flow/engine/drt_fix.tcl`) moves the cells and port pins at any markers left and reroutes their nets. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d). The top is routed to GDS on the shard's views, and its first whole sign-off run (run engine-route-2) passes every check but five: setup slack (-27.9 ps after extraction, where global routing had estimated +6.5 ps), static IR drop (2.88% VDD, 2.35% VSS against 1.5%), the port flops' clock skew (46.3 ps against 45.45 ps), slew on 15 pins, and 152 unused DMA bits that the structure check wanted listed. The drc check passes on that GDS. The scripts now have a timing ECO stage on the routed database (`flow/engine/eco.tcl`), a stronger top grid and rows that stop clear of the grid's boundary. On the rebuilt top the drop is 1.14% VDD and 1.08% VSS before the ECO (run engine-route-3). Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
@@ -17,16 +17,16 @@ Figures name the run in `runs/` and its commit. Figures of the top before detail
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit f9a9d62 |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit f9a9d62 |
 | Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.6 ps routed, sign-off (+65.1 ps in shard-2c) | shard-2d, b982a88 |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +5.2 ps at the end of the global-route stage (estimate); -54.6 ps before repair; routed in detail with 8 markers, not extracted | engine-grt-16, engine-drt-6, b982a88 and e34b59d |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | -27.9 ps, sign-off, 17 endpoints (global-route estimate +6.5 ps); -24.5 ps extracted on the rebuilt top before its ECO | engine-route-2 (f6be442), engine-route-3 (764cb86) |
 | Host clock 2 ns | setup slack at least 0 | +100.9 ps on global-route parasitics before repair (estimate) | engine-grt-2 |
-| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF, sign-off; top +4.6 ps at the end of the global-route stage (estimate) | shard-2d, engine-grt-16 |
-| Core insertion delay | at most 595 ps, skew 100 ps | 458.9 ps with 82.8 ps skew, top and shards together, estimated at the top's clock stage; flat check not yet run with parasitics | engine-grt-16 |
-| Host insertion delay | at most 350 ps | 201.3 ps at the latest host flop (estimate, clock-stage skew report) | engine-cts-3 |
+| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF, sign-off; top +4.5 ps, sign-off, and -5.5 ps in flat timing at SS on a scan input | shard-2d, engine-route-2 |
+| Core insertion delay | at most 595 ps, skew 100 ps | 430.5 ps with 80.2 ps skew over 18,424 flop and macro clock pins, flat with both levels' parasitics at SS | `make flat-timing`, engine-route-2 |
+| Host insertion delay | at most 350 ps | 218.4 ps at the latest host flop, flat at SS | `make flat-timing`, engine-route-2 |
 | SLVT share | at most 35% of instances | 9.6% of 110,711 cells (top after its tree, eight routed shards) | `scripts/slvt_share.py`, engine-cts-3, shard-2c |
 | Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2d |
 | Channels between shards | at most 12 um | 11.83 um | engine-cts-2 |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed in detail on M2 to M7 (760 um on M7) | shard-2d, engine-drt-6 |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD (estimate, typical-only SRAM power); top not run | shard-2d |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed on M2 to M7, and sign-off's routing check passes | shard-2d, engine-route-2 |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD; top 2.88% VDD, 2.35% VSS on the first grid, 1.14% VDD and 1.08% VSS on the present one (estimates: typical-only SRAM power) | shard-2d, engine-route-2, engine-route-3 |
 | No 256x64 macro | none anywhere | none in the trimmed kit, the netlists, the shard's database, GDS and views; the check still fails, since the top's database and GDS do not exist yet | `make kit`, `make no-256x64` |
 | Scan chains | every chain shifts | 37 of 37 chains shift on the top's clock-tree netlist with the routed shard | `scripts/scan_shift.py`, engine-cts-3, shard-2c |
 | Shard size | 44,000 cells | 6,487 synthesized | shard-2c |
