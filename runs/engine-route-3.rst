@@ -47,6 +47,6 @@ The ECO stage read the extracted parasitics and found setup at -24.5 ps and hold
 The hold figure after padding reads worse on these estimates, since a split net keeps its old extracted network while the new nets have none; the extraction after rerouting decides. Two weaknesses of the stage showed:
 
 - The router reworks the whole die in an ECO: its first pass took 25 minutes and met 5,140 violations, and the second left 2,955.
-- When the router stops on a pin without an access point (DRT-1231, here ``u_host.u_queue.g_entry[8].word[75]/SI``, on a net that the stage had not touched), the stage adds that pin's net and starts the router again from its first pass. That cost this run its first two passes of routing.
+- When the router stops on a pin without an access point (DRT-1231, here ``u_host.u_queue.g_entry[8].word[75]/SI``, on a net that the stage had not touched), the stage adds that pin's net and starts the router again from its first pass. That cost this run its first two passes, and the restarted first pass ended with 8,054 violations, more than the first attempt's 5,140.
 
-The rerouted and extracted result, fill, the final database and the whole sign-off run on it were not reached in this record's session.
+The ECO run was stopped there, after 1 h 35 min of routing, since it was not converging within the session. The rerouted and extracted result, fill, the final database and the whole sign-off run on it were not reached. The stage's rerouting needs a cheaper form before the next round: the port-flop delays and hold pads could move ahead of detailed routing, which would leave the routed database only threshold swaps, which change no wire.

@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d). The top is routed to GDS on the shard's views, and its first whole sign-off run (run engine-route-2) passes every check but five: setup slack (-27.9 ps after extraction, where global routing had estimated +6.5 ps), static IR drop (2.88% VDD, 2.35% VSS against 1.5%), the port flops' clock skew (46.3 ps against 45.45 ps), slew on 15 pins, and 152 unused DMA bits that the structure check wanted listed. The drc check passes on that GDS. The scripts now have a timing ECO stage on the routed database (`flow/engine/eco.tcl`), a stronger top grid and rows that stop clear of the grid's boundary. On the rebuilt top the drop is 1.14% VDD and 1.08% VSS before the ECO (run engine-route-3). Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d). The top is routed to GDS on the shard's views, and its first whole sign-off run (run engine-route-2) passes every check but five: setup slack (-27.9 ps after extraction, where global routing had estimated +6.5 ps), static IR drop (2.88% VDD, 2.35% VSS against 1.5%), the port flops' clock skew (46.3 ps against 45.45 ps), slew on 15 pins, and 152 unused DMA bits that the structure check wanted listed. The drc check passes on that GDS. The scripts now have a timing ECO stage on the routed database (`flow/engine/eco.tcl`), a stronger top grid and rows that stop clear of the grid's boundary. On the rebuilt top the drop is 1.14% VDD and 1.08% VSS before the ECO (run engine-route-3). That top's ECO repaired setup to +10.0 ps on estimates, but its rerouting reworks the whole die and was stopped before it converged, so the rebuilt top has no final database yet. Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
