@@ -117,6 +117,173 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_setup.rpt
 check_placement -verbose
 
+# Repair slew, capacitance and setup again, on a fresh global route
+# The incremental router's estimate had read +4.8 ps of setup at the end of this stage, while a fresh global route of
+# the same database read -17.5 ps and the extracted routed database -24.5 ps (run engine-route-3). The repairs after
+# the first slew repair also load their nets further: 17 pins were over the slew limit on the router's parasitics at
+# the end of this stage, and 15 at sign-off (runs engine-route-3 and engine-route-2). repair_design refuses the
+# parasitics of an incremental route (EST-0104), so the whole die is routed again (about a minute), and the margins
+# cover what the extracted wires add to the fresh route's estimate. The repair runs before the port-flop buffers and
+# hold pads below are made: run after them, it stopped with EST-0104 even on a fresh route. Should it stop here too,
+# it repairs on placement estimates with a wider margin, and says so in the log.
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+puts [format "grt: fresh route, setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+if {[catch {repair_design -slew_margin 15 -cap_margin 10} message]} {
+  puts "grt: repair_design on the fresh route stopped ($message); repairing on placement estimates instead"
+  estimate_parasitics -placement
+  repair_design -slew_margin 25 -cap_margin 10
+  estimate_parasitics -global_routing
+}
+repair_timing -setup -setup_margin 15 -max_iterations 400
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_fresh.rpt
+check_placement -verbose
+
+# Flops that a data port reaches through logic alone
+proc port_flops {} {
+  global block
+  set flops [dict create]
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ni {SIGNAL ""} || $name in {clk host_clk} || [string match scan_* $name]} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen $input,[$net getName]]} continue
+      dict set seen $input,[$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          dict set flops [$inst getName] $inst
+        } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+          foreach other [$inst getITerms] {
+            if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $flops]
+}
+
+# Clock early port flops later
+# The port flops must see the core clock within 5% of the period of their mean. The result flops at the east end
+# hang on small clusters of the tree and saw it 46.3 ps before that mean at the slow corner, the ingress flops on
+# large ones after it (run engine-route-2). A buffer ahead of the clock pins of each early group moves it about
+# 20 ps later, where the group's hold slack allows. This is done before detailed routing, so that the routed
+# database needs no new cell for it (an ECO's rerouting reworked the whole die in run engine-route-3).
+estimate_parasitics -global_routing
+set arrival [dict create]
+set clock_name [dict create]
+set sta_inst [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set arrival [$inst getName] [get_property $pin arrival_max_rise]
+    dict set clock_name [$inst getName] [get_name [lindex [get_property $pin clocks] 0]]
+    dict set sta_inst [$inst getName] [$pin instance]
+  }
+}
+set flops [lmap inst [port_flops] {expr {[dict get $clock_name [$inst getName]] eq "clk" ? $inst : [continue]}}]
+set mean [expr {[tcl::mathop::+ {*}[lmap inst $flops {dict get $arrival [$inst getName]}]] / [llength $flops]}]
+puts [format "grt: %d core port flops, mean clock arrival %.1f ps" [llength $flops] $mean]
+set groups [dict create]
+foreach inst $flops {
+  if {[dict get $arrival [$inst getName]] < $mean - 25.0} {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+global_route -start_incremental
+set delayed 0
+dict for {net_name members} $groups {
+  set hold [tcl::mathfunc::min {*}[lmap inst $members {
+    get_property [[dict get $sta_inst [$inst getName]] find_pin D] slack_min}]]
+  if {$hold < 15.0} {
+    puts [format "grt: %d early port flops on %s left alone, hold slack %.1f ps" [llength $members] $net_name $hold]
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "port_clock_delay_$delayed"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  foreach inst $members {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+  }
+  puts [format "grt: %d early port flops on %s clocked through %s, hold slack %.1f ps" [llength $members] $net_name \
+    $name $hold]
+  incr delayed
+}
+
+
+# Pad the closest hold paths with a buffer at the register
+# Flat timing across the shards read hold 5.5 ps worse than this level does on a scan input (run engine-route-2), and
+# the routed database read hold 4.3 ps short (run engine-route-3). Every endpoint under 10 ps at either corner gets a
+# buffer ahead of its pin, where its setup slack allows.
+set pads [dict create]
+foreach corner {fast slow} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 10.0 -group_path_count 1000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    if {[dict exists $pads $name]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup < 40.0} {
+      puts [format "grt: hold %.1f ps at %s left alone, setup slack %.1f ps" [get_property $pin slack_min] $name $setup]
+      continue
+    }
+    dict set pads $name [sta::sta_to_db_pin $pin]
+  }
+}
+set padded 0
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+dict for {name iterm} $pads {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lassign [$iterm getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $buffer_master "hold_pad_$padded"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "hold_pad_$padded"]
+  [$buffer findITerm A] connect [$iterm getNet]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $iterm disconnect
+  $iterm connect $net
+  incr padded
+}
+puts "grt: $padded hold paths padded"
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_pads.rpt
+check_placement -verbose
+
+# Route the whole die once more, so that the detailed router follows the route that timing is judged on
+global_route -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_final.rpt -congestion_iterations 100
+
 # Judge timing here, before detailed routing
 estimate_parasitics -global_routing
 puts [format "grt: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps, TNS %.1f ps (both corners)" \
