@@ -1,10 +1,13 @@
 # Top timing ECO on the routed database
 #
 # The global router's estimate and the extracted parasitics differ at the top: run engine-drt-7's database read
-# +6.5 ps setup at global routing and -27.9 ps once extracted, with 15 pins over the slew limit. This stage reads
-# the routed database with its extracted parasitics, clocks early port flops later, repairs slew and setup, pads the
-# closest hold paths, legalizes only the new and resized cells with every other cell locked, and reroutes each net
-# whose pins changed, moved or were resized. The stage fails if the router leaves markers.
+# +6.5 ps setup at global routing and -27.9 ps once extracted. This stage reads the routed database with its
+# extracted parasitics and repairs it by threshold swaps, which keep each cell's footprint, pins and wires: setup
+# on the data paths, hold on short paths, and setup again by clocking a register later or earlier through its clock
+# driver's twin. Only if setup still misses does it size cells, and only if hold misses does it pad a path with a
+# buffer; those cells are then legalized with every other cell locked and the nets on them rerouted, which reworks
+# the whole die (about an hour in run engine-route-3). The stage fails if a net has lost its wire or the router
+# leaves markers.
 
 read_db $::env(ENGINE_DIR)/6_route.odb
 source [file join [file dirname [info script]] libraries.tcl]
@@ -56,119 +59,197 @@ report_slack "routed"
 report_checks -path_delay max -corner slow -group_path_count 20 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 lassign [snapshot] cells_before nets_before
-global_route -start_incremental
 
-# Flops that a data port reaches through logic alone
-proc port_flops {} {
-  global block
-  set flops [dict create]
-  set seen [dict create]
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] ni {SIGNAL ""} || $name in {clk host_clk} || [string match scan_* $name]} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set nets [list [$bterm getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets end]
-      set nets [lrange $nets 0 end-1]
-      if {[dict exists $seen $input,[$net getName]]} continue
-      dict set seen $input,[$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match SDFH* [$master getName]]} {
-          dict set flops [$inst getName] $inst
-        } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
-          foreach other [$inst getITerms] {
-            if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-              lappend nets [$other getNet]
-            }
+# The global router follows the stage's edits only where they need new wires
+# A swap's callback crashed the router while it had not been started (signal 11 in GlobalRouter::addDirtyNet). In its
+# incremental mode, though, the router removes the detailed wires of every net that an edit touches, a threshold
+# swap's nets too: after 194 swaps in that mode, sign-off's lvs found 552 nets open. Started and ended at once, the
+# router takes swaps without a crash and leaves every wire (20 swaps on run engine-route-3's database). Its
+# incremental mode starts again only ahead of sizing or padding, whose cells need new wires.
+global_route -start_incremental
+global_route -end_incremental
+set incremental 0
+proc start_incremental {} {
+  global incremental
+  if {!$incremental} {
+    global_route -start_incremental
+    set incremental 1
+  }
+}
+
+# Repair setup on the extracted parasitics by threshold swaps
+# Pin swaps and the last-gasp sizing are left out: on this database they swapped the pins of 9 cells and sized 5 up,
+# which moved wires (run engine-route-3).
+# No estimate source is set, so that every net keeps its extracted parasitics through the swaps (EST-0027 says so).
+# With placement as the source, the nets on each swapped cell were estimated again, too short: the repair read
+# +10.0 ps where the final extraction read -13.5 ps (run engine-route-3's database).
+# The resizer removes the wires of the nets on each cell that it swaps, though a swap changes no wire: after its
+# threshold swaps on that database, 537 more nets had none. The wires are detached from their nets during the
+# repair and attached again after it.
+set detached {}
+foreach net [$block getNets] {
+  if {[signal_net $net] && [set wire [$net getWire]] ne "NULL"} {
+    $wire detach
+    lappend detached $wire $net
+  }
+}
+repair_timing -setup -setup_margin 10 -sequence "vt_swap" -skip_pin_swap -skip_last_gasp -max_iterations 600
+foreach {wire net} $detached {
+  if {[$net getWire] ne "NULL"} {
+    error "eco: net [$net getName] got a new wire during the threshold swaps"
+  }
+  $wire attach $net
+}
+puts "eco: [expr {[llength $detached] / 2}] wires kept through the threshold swaps"
+
+report_slack "after threshold swaps, on the extracted parasitics"
+
+# Repair hold by threshold swaps
+# The hold misses on the routed database are short paths between registers, often a register's output straight to
+# the next one's scan input (run engine-route-3). On each path that misses, the first cell from the endpoint back to
+# the launching register whose outputs have 40 ps of setup slack moves to its slower twin (SLVT to LVT to RVT),
+# which keeps its footprint and wires.
+proc slower_twin {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour] && $flavour ne "R"} {
+    return $base[dict get {SL L L R} $flavour]
+  }
+  return ""
+}
+set db [ord::get_db]
+set hold_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+  set swaps 0
+  foreach corner {fast slow} {
+    # A swap invalidates the timer's paths, so each endpoint's path is found again just before it is used.
+    set endpoints [lmap path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
+                                    -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      get_full_name [$path_end pin]}]
+    foreach name $endpoints {
+      set path_end [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $name]] 0]
+      if {$path_end eq "" || [$path_end slack] >= 0.0} continue
+      set endpoint [[$path_end pin] instance]
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port]} break
+        set inst [$pin instance]
+        if {$inst eq $endpoint} continue
+        set dbinst [sta::sta_to_db_inst $inst]
+        set twin [slower_twin [[$dbinst getMaster] getName]]
+        set launch [expr {[get_property $pin direction] eq "input" && [get_name [$pin port]] eq "CLK"}]
+        if {$twin ne "" && [$db findMaster $twin] ne "NULL"} {
+          set setup [tcl::mathfunc::min {*}[lmap output [get_pins -of_objects $inst -filter "direction == output"] {
+            get_property $output slack_max}]]
+          if {$setup >= 40.0} {
+            $dbinst swapMaster [$db findMaster $twin]
+            incr swaps
+            break
           }
         }
+        if {$launch} break
       }
     }
   }
-  return [dict values $flops]
+  incr hold_swaps $swaps
+  if {!$swaps} break
+}
+puts "eco: $hold_swaps threshold swaps for hold"
+report_slack "after threshold swaps for hold"
+
+set db [ord::get_db]
+
+# Skew the clock by threshold swaps where the data paths have none left
+# On a register whose input has less than 5 ps of setup slack, the cell that drives its clock pin moves to its
+# slower twin, which clocks it later; on the register that launches the path, to its faster twin. A swap stays only
+# if it raises that endpoint's slack, keeps the worst setup slack at least where it was or at 5 ps, and leaves hold
+# at both corners no worse than it was or above 1 ps. Footprint and wires stay as they are. On run engine-route-3's
+# database, two leaf buffers clocked later took setup from -4.2 to +0.2 ps.
+proc twin {name direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} {
+    return ""
+  }
+  set next [dict get [expr {$direction eq "slower" ? {SL L L R R {}} : {R L L SL SL {}}}] $flavour]
+  return [expr {$next eq "" ? "" : "$base$next"}]
+}
+proc clock_driver {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+proc hold_worst {} {
+  expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}
+}
+set skew_margin 5.0
+set skew_swaps 0
+for {set round 0} {$round < 10 && [worst_slack -max -corner slow] < $skew_margin} {incr round} {
+  set accepted 0
+  set endpoints [lmap path_end [find_timing_paths -path_delay max -corner slow -slack_max $skew_margin \
+                                  -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    get_full_name [$path_end pin]}]
+  foreach name $endpoints {
+    # A path's own slack is in seconds; the pin's property is in the constraints' unit, ps.
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack >= $skew_margin} continue
+    set path_end [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0]
+    set capture [sta::sta_to_db_inst [[$path_end pin] instance]]
+    set launch NULL
+    foreach pin [[$path_end path] pins] {
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "input" && [get_name [$pin port]] eq "CLK"} {
+        set launch [sta::sta_to_db_inst [$pin instance]]
+        break
+      }
+    }
+    set candidates [list [clock_driver $capture] slower]
+    if {$launch ne "NULL"} {
+      lappend candidates [clock_driver $launch] faster
+    }
+    foreach {driver direction} $candidates {
+      if {$driver eq "NULL"} continue
+      set old [$driver getMaster]
+      set new [twin [$old getName] $direction]
+      if {$new eq "" || [$db findMaster $new] eq "NULL"} continue
+      set wns [worst_slack -max -corner slow]
+      set hold [hold_worst]
+      $driver swapMaster [$db findMaster $new]
+      set hold_after [hold_worst]
+      if {[get_property [get_pins $name] slack_max] > $slack + 0.1 && [worst_slack -max -corner slow] >= min($wns, $skew_margin) - 0.01 &&
+          $hold_after >= min($hold, 1.0)} {
+        puts [format "eco: clock of %s through %s as %s, setup WNS %.1f ps, TNS %.1f ps, hold %.1f ps" \
+          [$capture getName] [$driver getName] $new [worst_slack -max -corner slow] \
+          [total_negative_slack -max -corner slow] $hold_after]
+        incr skew_swaps
+        incr accepted
+        break
+      }
+      $driver swapMaster $old
+    }
+  }
+  if {!$accepted} break
+}
+puts "eco: $skew_swaps threshold swaps on the clock"
+report_slack "after clock swaps"
+
+# Size cells where the swaps were not enough
+# Sizing changes footprints, so the cells it resizes are legalized and their nets rerouted below. On run
+# engine-route-3's database it took setup from -4.2 to +5.1 ps and resized 8 cells.
+if {[worst_slack -max -corner slow] < 0.0} {
+  start_incremental
+  # Buffering and sizing need an estimate for the nets that they change; the routed database holds no global route
+  # to every pin (RSZ-0074), so the estimate comes from placement.
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -skip_pin_swap -max_iterations 600
+  report_slack "after sizing, on estimates for the changed nets"
 }
 
-# Clock early port flops later
-# The port flops must see the core clock within 5% of the period of their mean. The result flops at the east end
-# hang on small clusters of the tree and saw it 46.3 ps before that mean at the slow corner, the ingress flops on
-# large ones after it (run engine-route-2). A buffer ahead of the clock pins of each early group moves it about
-# 20 ps later, where the group's hold slack allows.
-set arrival [dict create]
-set clock_name [dict create]
-set sta_inst [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set arrival [$inst getName] [get_property $pin arrival_max_rise]
-    dict set clock_name [$inst getName] [get_name [lindex [get_property $pin clocks] 0]]
-    dict set sta_inst [$inst getName] [$pin instance]
-  }
-}
-set flops [lmap inst [port_flops] {expr {[dict get $clock_name [$inst getName]] eq "clk" ? $inst : [continue]}}]
-set mean [expr {[tcl::mathop::+ {*}[lmap inst $flops {dict get $arrival [$inst getName]}]] / [llength $flops]}]
-puts [format "eco: %d core port flops, mean clock arrival %.1f ps" [llength $flops] $mean]
-set groups [dict create]
-foreach inst $flops {
-  if {[dict get $arrival [$inst getName]] < $mean - 25.0} {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-}
-set delayed 0
-dict for {net_name members} $groups {
-  set hold [tcl::mathfunc::min {*}[lmap inst $members {
-    get_property [[dict get $sta_inst [$inst getName]] find_pin D] slack_min}]]
-  if {$hold < 15.0} {
-    puts [format "eco: %d early port flops on %s left alone, hold slack %.1f ps" [llength $members] $net_name $hold]
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach inst $members {
-    lassign [[$inst findITerm CLK] getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set name "port_clock_delay_$delayed"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $net_name]
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  foreach inst $members {
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $net
-  }
-  puts [format "eco: %d early port flops on %s clocked through %s, hold slack %.1f ps" [llength $members] $net_name \
-    $name $hold]
-  incr delayed
-}
-
-# Repair on the extracted parasitics
-# The nets that a repair leaves alone keep their extracted parasitics. A repair that builds a buffer tree takes it from
-# the global routes, and the routed database no longer holds one to every pin: repair_design and repair_timing's
-# buffering both stopped on such nets (RSZ-0074). Slew is repaired on placement estimates for the nets that it
-# buffers, with a margin for their routing, and setup by cell sizing and threshold swaps alone, which make no net.
-est::set_parasitics_src placement
-repair_design -slew_margin 10
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-repair_timing -setup -setup_margin 10 -sequence "vt_swap,sizeup,swap" -max_iterations 600
-report_slack "repaired, on estimates for the changed nets"
-
-# Pad the closest hold paths with a buffer at the register
-# Flat timing across the shards read hold 5.5 ps worse than this level does on a scan input (run engine-route-2), so
-# every endpoint under 10 ps at either corner gets a buffer ahead of its pin, where its setup slack allows.
+# Pad the hold paths that still miss with a buffer at the register
 set pads [dict create]
 foreach corner {fast slow} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 10.0 -group_path_count 400 \
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 400 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [$path_end pin]
     set name [get_full_name $pin]
@@ -183,13 +264,16 @@ foreach corner {fast slow} {
 }
 set padded 0
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {[dict size $pads]} {
+  start_incremental
+}
 dict for {name iterm} $pads {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $buffer_master "hold_pad_$padded"]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_hold_pad_$padded"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "hold_pad_$padded"]
+  set net [odb::dbNet_create $block "eco_hold_pad_$padded"]
   [$buffer findITerm A] connect [$iterm getNet]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm VDD] connect [$block findNet VDD]
@@ -199,32 +283,65 @@ dict for {name iterm} $pads {
   incr padded
 }
 puts "eco: $padded hold paths padded"
-report_slack "padded, on estimates for the changed nets"
+report_slack "repaired, on estimates for the changed nets"
+
+# A master whose outline, pins and routing obstructions equal another's, as threshold twins' do
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    # The threshold implant layers differ between twins, and no wire meets them.
+    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} continue
+    lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
 
 # Cells that are new, resized or moved
+# A swapped cell keeps its footprint and its wires; a new or resized one is legalized and its nets rerouted.
 set changed {}
+set swapped 0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $cells_before $name]} {
+    lappend changed $inst
+    continue
+  }
+  set before [lindex [dict get $cells_before $name] 0]
+  if {$before eq [[$inst getMaster] getName]} continue
+  if {[master_shapes [$db findMaster $before]] eq [master_shapes [$inst getMaster]]} {
+    incr swapped
+  } else {
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] cells new or resized"
+puts "eco: $swapped cells swapped to a twin of the same footprint, [llength $changed] cells new or resized"
 
 # Legalize only those, with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {[llength $changed]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $logs/eco_congestion.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $logs/eco_congestion.rpt
+}
 
 # Nets to reroute: new nets, nets whose pins changed, and nets on new, resized or moved cells
 lassign [snapshot] cells_after nets_after
@@ -236,9 +353,8 @@ foreach net [$block getNets] {
     lappend reroute $net
   }
 }
-foreach inst [$block getInsts] {
+foreach inst $changed {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [signal_net $net]} {
@@ -259,9 +375,11 @@ if {[llength $reroute]} {
     error "eco: [llength $markers] markers left"
   }
   check_antennas -report_file $logs/eco_antennas.rpt
-  if {![design_is_routed]} {
-    error "eco: some nets are not routed"
-  }
+}
+
+# Every net keeps a wire
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
 }
 
 global_connect
@@ -274,6 +392,13 @@ if {[llength $reroute]} {
   write_spef $::env(ENGINE_DIR)/6_2_eco.spef
   read_parasitics $::env(ENGINE_DIR)/6_2_eco.spef
   report_slack "rerouted and extracted"
+  report_checks -path_delay max -corner slow -group_path_count 20 -format end
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+} else {
+  # No wire changed, so the routed database's extracted parasitics still describe every net.
+  read_parasitics $::env(ENGINE_DIR)/6_route.spef
+  report_slack "no wire changed, on the extracted parasitics"
   report_checks -path_delay max -corner slow -group_path_count 20 -format end
   report_checks -path_delay min -corner fast -group_path_count 10 -format end
   report_check_types -max_slew -max_capacitance -max_fanout -violators
