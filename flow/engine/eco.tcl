@@ -234,6 +234,50 @@ for {set round 0} {$round < 10 && [worst_slack -max -corner slow] < $skew_margin
 puts "eco: $skew_swaps threshold swaps on the clock"
 report_slack "after clock swaps"
 
+# Repair slew by threshold swaps on the drivers
+# The routed database of run engine-route-3 had 65 pins over the 320 ps slew limit at SS at sign-off. The driver of
+# each such pin moves to its faster twin, which drives a sharper edge, if setup does not get worse and hold stays
+# as it was or above 1 ps.
+proc slew_violators {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set slew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set swaps 0
+  foreach name [slew_violators] {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} continue
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set old [$driver getMaster]
+      set new [twin [$old getName] faster]
+      if {$new eq "" || [$db findMaster $new] eq "NULL"} continue
+      set wns [worst_slack -max -corner slow]
+      set hold [hold_worst]
+      $driver swapMaster [$db findMaster $new]
+      if {[worst_slack -max -corner slow] >= $wns - 0.01 && [hold_worst] >= min($hold, 1.0)} {
+        incr swaps
+      } else {
+        $driver swapMaster $old
+      }
+    }
+  }
+  incr slew_swaps $swaps
+  if {!$swaps} break
+}
+puts "eco: $slew_swaps threshold swaps for slew, [llength [slew_violators]] pins left over the limit"
+report_slack "after threshold swaps for slew"
+
 # Size cells where the swaps were not enough
 # Sizing changes footprints, so the cells it resizes are legalized and their nets rerouted below. On run
 # engine-route-3's database it took setup from -4.2 to +5.1 ps and resized 8 cells.
