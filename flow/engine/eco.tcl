@@ -278,6 +278,62 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $slew_swaps threshold swaps for slew, [llength [slew_violators]] pins left over the limit"
 report_slack "after threshold swaps for slew"
 
+# Repair the hold paths left by clock swaps
+# Where no cell of a short path has the setup slack to slow down, the cell that drives the capturing register's
+# clock pin moves to its faster twin, or the launching register's to its slower twin. A swap stays only if it raises
+# that endpoint's hold slack, keeps the worst hold slack at least where it was, and keeps the worst setup slack at
+# least where it was or at 0 ps.
+set hold_clock_swaps 0
+for {set round 0} {$round < 6 && [hold_worst] < 0.0} {incr round} {
+  set accepted 0
+  set endpoints {}
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 100 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend endpoints [list [get_full_name [$path_end pin]] $corner]
+    }
+  }
+  foreach item [lsort -unique $endpoints] {
+    lassign $item name corner
+    set slack [get_property [get_pins $name] slack_min]
+    if {$slack >= 0.0} continue
+    set path_end [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $name]] 0]
+    set capture [sta::sta_to_db_inst [[$path_end pin] instance]]
+    set launch NULL
+    foreach pin [[$path_end path] pins] {
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "input" && [get_name [$pin port]] eq "CLK"} {
+        set launch [sta::sta_to_db_inst [$pin instance]]
+        break
+      }
+    }
+    set candidates [list [clock_driver $capture] faster]
+    if {$launch ne "NULL"} {
+      lappend candidates [clock_driver $launch] slower
+    }
+    foreach {driver direction} $candidates {
+      if {$driver eq "NULL"} continue
+      set old [$driver getMaster]
+      set new [twin [$old getName] $direction]
+      if {$new eq "" || [$db findMaster $new] eq "NULL"} continue
+      set wns [worst_slack -max -corner slow]
+      set hold [hold_worst]
+      $driver swapMaster [$db findMaster $new]
+      if {[get_property [get_pins $name] slack_min] > $slack + 0.1 && [hold_worst] >= $hold - 0.01 &&
+          [worst_slack -max -corner slow] >= min($wns, 0.0) - 0.01} {
+        puts [format "eco: clock of %s through %s as %s for hold, hold %.1f ps, setup WNS %.1f ps" \
+          [$capture getName] [$driver getName] $new [hold_worst] [worst_slack -max -corner slow]]
+        incr hold_clock_swaps
+        incr accepted
+        break
+      }
+      $driver swapMaster $old
+    }
+  }
+  if {!$accepted} break
+}
+puts "eco: $hold_clock_swaps threshold swaps on the clock for hold"
+report_slack "after clock swaps for hold"
+
 # Size cells where the swaps were not enough
 # Sizing changes footprints, so the cells it resizes are legalized and their nets rerouted below. On run
 # engine-route-3's database it took setup from -4.2 to +5.1 ps and resized 8 cells.
