@@ -373,7 +373,7 @@ dict for {name iterm} $pads {
   set buffer [odb::dbInst_create $block $buffer_master "eco_hold_pad_$padded"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "eco_hold_pad_$padded"]
+  set net [odb::dbNet_create $block "eco_hold_pad_net_$padded"]
   [$buffer findITerm A] connect [$iterm getNet]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm VDD] connect [$block findNet VDD]

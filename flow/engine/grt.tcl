@@ -126,7 +126,7 @@ check_placement -verbose
 # cover what the extracted wires add to the fresh route's estimate. The repair runs before the port-flop buffers and
 # hold pads below are made: run after them, it stopped with EST-0104 even on a fresh route. Should it stop here too,
 # it repairs on placement estimates with a wider margin, and says so in the log.
-global_route -congestion_iterations 100
+global_route -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_fresh_first.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 puts [format "grt: fresh route, setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
@@ -223,7 +223,9 @@ dict for {net_name members} $groups {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
   $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net is named apart from the buffer: a Verilog module gives instances and nets one namespace, and Verilator
+  # refused the netlist where they shared a name.
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$block findNet $net_name]
   [$buffer findITerm Y] connect $net
@@ -267,7 +269,7 @@ dict for {name iterm} $pads {
   set buffer [odb::dbInst_create $block $buffer_master "hold_pad_$padded"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "hold_pad_$padded"]
+  set net [odb::dbNet_create $block "hold_pad_net_$padded"]
   [$buffer findITerm A] connect [$iterm getNet]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm VDD] connect [$block findNet VDD]
