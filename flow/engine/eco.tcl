@@ -482,6 +482,19 @@ if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
 
+# Name nets apart from cells
+# A Verilog module gives cells and nets one namespace. The global-route stage of run engine-route-4 named the
+# output nets of its port-flop clock buffers and hold pads after the buffers (57 nets), and Yosys and Verilator
+# refused the netlist. The names change only here, after the last reading of the parasitics, and no wire moves.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from cells"
+
 global_connect
 write_db $::env(ENGINE_DIR)/6_2_eco.odb
 
@@ -497,7 +510,6 @@ if {[llength $reroute]} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 } else {
   # No wire changed, so the routed database's extracted parasitics still describe every net.
-  read_parasitics $::env(ENGINE_DIR)/6_route.spef
   report_slack "no wire changed, on the extracted parasitics"
   report_checks -path_delay max -corner slow -group_path_count 20 -format end
   report_checks -path_delay min -corner fast -group_path_count 10 -format end
