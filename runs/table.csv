@@ -42,3 +42,6 @@ engine-grt-17,0ed8256,global routing with the last repair legalized and the cloc
 engine-drt-7,0ed8256,detailed routing of engine-grt-17 to its end,,,,,"0 after the seventh pass (19,484 after the first); no antenna violation","14 threads, 1 h 43 min, peak 23.0 GB; 580,912 um",engine-route-1.rst
 engine-route-2,f6be442,GDS and whole sign-off without drc (fails slack; ir; port skew; slew; structure),-27.9 (sign-off),-147.5,+4.5 (sign-off),,not run,"53,588 top cells, 426.5 mW; drop VDD 2.88%, VSS 2.35%",engine-route-2.rst
 engine-route-3,764cb86,detailed routing and the ECO stage's repair; ir on the routed database,+4.8 at global routing (estimate); -24.5 extracted before the ECO,,-5.9 at global routing (estimate),0,"0 after the seventh pass","581,182 um; drop 1.14% VDD, 1.08% VSS (estimates)",engine-route-3.rst
+engine-eco-1,88c8402,ECO by threshold swaps on engine-route-3's routed database; GDS and whole sign-off without drc (open: port skew; slew),+3.4 (sign-off),0,+2.4 (sign-off),,not run,"201 swaps, no rerouting; 426.6 mW; drop VDD 1.14%, VSS 1.08%; 65 pins over the slew limit",engine-route-4.rst
+engine-route-4,31aa13c,global routing on fresh routes with port-flop buffers and hold pads; detailed routing; ECO with one pad (rerouting stopped),-10.0 at global routing (estimate); -23.7 extracted; +2.3 after the ECO's swaps,-26.8 at global routing (estimate),+5.8 at global routing (estimate); -2.8 extracted at FF,0,"0 after the eighth pass (19,127 after the first)","14 threads, 2 h 34 min, peak 26.2 GB; 580,506 um; 1 pin over the slew limit on the flow's count",engine-route-4.rst
+engine-eco-2,a42af5a,ECO without pads on engine-route-4's routed database; GDS and whole sign-off without drc (errors: buffer and net named alike),+2.3 (sign-off),0,-8.5 (sign-off; nets without parasitics),,not run,"184 swaps, no rerouting; 1 pin over the slew limit; yosys refuses the netlist",engine-route-4.rst
