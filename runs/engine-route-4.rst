@@ -119,7 +119,22 @@ On run engine-eco-1's final files (``make ... ENGINE_FINAL_V=... CHECKS_DIR=...`
 
 On run engine-eco-2's final files: ``make slvt-share`` passes (10.0% of 113,600 cells), ``make no-256x64`` passes, and ``make scan-shift`` fails on the names above. Flat timing was not run on it.
 
+Sign-off on the rebuilt top with the names mended (run engine-eco-3)
+--------------------------------------------------------------------
+
+The ECO stage of commit 59d7fbf renames any net that shares a cell's name (57 nets here) after its last reading of the parasitics, with no wire moved. It ran on the same routed database with its hold pad left out again (outside the main build, 8 threads, 3 minutes), then fill, the final stage (setup +2.3 ps; hold -1.9 ps at FF) and GDS, and the whole sign-off run without drc with 8 jobs, in 28 minutes::
+
+    SIGNOFF FAIL flow_engine (not signed off): 24 passed; failed: clocks; open: slack, electrical, record;
+      not applicable: lock, frozen, antenna, rebuilt, faults; not run: drc
+
+- clocks failed only on its pending row: port skew now passes with the port-flop clock buffers of the global-route stage.
+- slack: setup passes everywhere; hold misses by 8.5 ps at FF (6.7 ps at SS) on ``scan_in[2]`` to ``u_request2.req_index[7]/SI``, the path whose pad this trial left out. The flow reads the same path at -1.9 ps; the difference was not looked into.
+- electrical: one pin over the slew limit, ``_53194_/A`` at 329.6 ps at SS.
+- ir, lvs, equiv, gatesim, crossings, structure, parasitics and routing pass.
+
+Project checks on its final files: ``make scan-shift`` passes (37 chains), ``make slvt-share`` passes (10.0% of 113,600 cells), ``make no-256x64`` passes. ``make flat-timing`` fails: setup +2.9 ps passes, but hold reads -27.4 ps at FF and -9.6 ps at SS in func mode and -14.1 ps in shift mode, and the core skew is 100.7 ps against 100 ps (insertion 354.5 to 455.3 ps; host 188.0 to 212.5 ps). The paths behind the flat hold misses were not read before the session ended.
+
 Not run
 -------
 
-drc on either GDS; the whole sign-off run of the rebuilt top with its pad and rerouting; the views and picture of the rebuilt top, whose final database was not written in the main build.
+drc on any GDS of this session; flat timing on run engine-eco-2; the whole sign-off run of the rebuilt top with its pad and rerouting; the views and picture of the rebuilt top, whose final database was not written in the main build.

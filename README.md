@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d). The top is routed to GDS on the shard's views. Its timing ECO (`flow/engine/eco.tcl`) now repairs the routed database by threshold swaps that keep every wire; on run engine-route-3's routed database it took setup from -24.5 to +3.4 ps, and the whole sign-off run without drc on the result (run engine-eco-1) passes every check but two, both open: the port flops' clock skew (57.6 ps against 45.45 ps) and slew on 65 pins. The drop (1.08% VSS, 1.14% VDD), setup and hold pass there. The global-route stage now clocks the early port flops through buffers and repairs slew again on a fresh global route, ahead of detailed routing. On the top rebuilt on it, setup passes after the ECO and one pin is over the slew limit (run engine-eco-2), but that stage named those buffers and their nets alike, which broke the netlist for sign-off's Yosys-based checks; the names are fixed, and the top has to be routed again on them. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d). The top is routed to GDS on the shard's views. Its timing ECO (`flow/engine/eco.tcl`) now repairs the routed database by threshold swaps that keep every wire; on run engine-route-3's routed database it took setup from -24.5 to +3.4 ps, and the whole sign-off run without drc on the result (run engine-eco-1) passes every check but two, both open: the port flops' clock skew (57.6 ps against 45.45 ps) and slew on 65 pins. The drop (1.08% VSS, 1.14% VDD), setup and hold pass there. The global-route stage now clocks the early port flops through buffers and repairs slew again on a fresh global route, ahead of detailed routing. On the top rebuilt on it, with the ECO's hold pad left out and its buffers' nets renamed apart from the buffers (run engine-eco-3), sign-off passes 24 checks including port skew, setup, drop and lvs, and leaves hold (-8.5 ps on one scan input path) and slew (one pin at 329.6 ps) open; flat timing there fails on hold and on core skew (100.7 ps). The global-route stage now names those nets apart itself, and the top has to be routed again on it. Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
@@ -19,8 +19,8 @@ Figures name the run in `runs/` and its commit. Figures of the top before detail
 | Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.6 ps routed, sign-off (+65.1 ps in shard-2c) | shard-2d, b982a88 |
 | Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +3.4 ps, sign-off, after the ECO's threshold swaps on run engine-route-3's routed database (-24.5 ps before it); -27.9 ps in the first whole run | engine-eco-1 (88c8402), engine-route-2 (f6be442) |
 | Host clock 2 ns | setup slack at least 0 | +100.9 ps on global-route parasitics before repair (estimate) | engine-grt-2 |
-| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF, sign-off; top +2.4 ps, sign-off; flat timing -1.5 ps on one host-clock input path in shift mode at SS | shard-2d, engine-eco-1 |
-| Core insertion delay | at most 595 ps, skew 100 ps | 444.3 ps with 97.1 ps skew over 18,424 flop and macro clock pins, flat with both levels' parasitics at SS | `make flat-timing`, engine-eco-1 |
+| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF, sign-off; top +2.4 ps, sign-off (engine-eco-1), -8.5 ps on the rebuilt top without its hold pad (engine-eco-3); flat timing -27.4 ps at FF on the rebuilt top | shard-2d, engine-eco-1, engine-eco-3 |
+| Core insertion delay | at most 595 ps, skew 100 ps | 444.3 ps with 97.1 ps skew (engine-eco-1); 455.3 ps with 100.7 ps skew on the rebuilt top (engine-eco-3), over the skew limit; flat with both levels' parasitics at SS | `make flat-timing`, engine-eco-1, engine-eco-3 |
 | Host insertion delay | at most 350 ps | 218.7 ps at the latest host flop, flat at SS | `make flat-timing`, engine-eco-1 |
 | SLVT share | at most 35% of instances | 10.0% of 113,467 cells (top after its ECO, eight routed shards) | `scripts/slvt_share.py`, engine-eco-1, shard-2d |
 | Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2d |
