@@ -242,43 +242,72 @@ dict for {net_name members} $groups {
 }
 
 
-# Pad the closest hold paths with a buffer at the register
+# Pad the closest hold paths with buffers at the register
 # Flat timing across the shards read hold 5.5 ps worse than this level does on a scan input (run engine-route-2), and
 # the routed database read hold 4.3 ps short (run engine-route-3). Every endpoint under 10 ps at either corner gets a
 # buffer ahead of its pin, where its setup slack allows.
-set pads [dict create]
+# A path from a data input port gets a chain of slower buffers where it has less than 30 ps, one for each 10 ps
+# short of that, up to four. Its budget counts from the mean clock arrival at the registers, and the register that
+# stands at that mean differs between this session (both corners loaded), sign-off (one corner a session) and flat
+# timing (the shards' registers counted too): on the path from scan_in[2] of run engine-eco-3, this stage's
+# reading was -1.9 ps, sign-off's -8.5 ps and flat timing's -27.4 ps.
+# The path ends are read out first: a query between them invalidated the rest (signal 11 at the fourth).
+set candidates {}
 foreach corner {fast slow} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 10.0 -group_path_count 1000 \
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 30.0 -group_path_count 5000 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [$path_end pin]
-    set name [get_full_name $pin]
-    if {[dict exists $pads $name]} continue
-    set setup [get_property $pin slack_max]
-    if {$setup < 40.0} {
-      puts [format "grt: hold %.1f ps at %s left alone, setup slack %.1f ps" [get_property $pin slack_min] $name $setup]
-      continue
-    }
-    dict set pads $name [sta::sta_to_db_pin $pin]
+    # A path end's slack is in seconds; the pin's properties are in the constraints' unit, ps.
+    lappend candidates [list [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]] \
+                          [get_full_name [get_property $path_end startpoint]]]
   }
 }
+set pads [dict create]
+foreach candidate [lsort -real -index 0 $candidates] {
+  lassign $candidate hold name start
+  if {[dict exists $pads $name]} continue
+  # A port's name has no hierarchy separator, a register's clock pin has one.
+  set from_port [expr {[string first / $start] < 0 && $start ni {clk host_clk}}]
+  if {$from_port} {
+    set count [expr {min(4, int(ceil((30.0 - $hold) / 10.0)))}]
+  } elseif {$hold < 10.0} {
+    set count 1
+  } else {
+    continue
+  }
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup < 40.0 * $count} {
+    puts [format "grt: hold %.1f ps at %s left alone, setup slack %.1f ps" $hold $name $setup]
+    continue
+  }
+  if {$from_port} {
+    puts [format "grt: hold %.1f ps from %s at %s, %d buffers" $hold $start $name $count]
+  }
+  dict set pads $name [list [sta::sta_to_db_pin $pin] $count [expr {$from_port ? "BUFx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_L"}]]
+}
 set padded 0
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-dict for {name iterm} $pads {
+set pad_cells 0
+dict for {name pad} $pads {
+  lassign $pad iterm count master_name
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set buffer_master [[ord::get_db] findMaster $master_name]
   lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $buffer_master "hold_pad_$padded"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "hold_pad_net_$padded"]
-  [$buffer findITerm A] connect [$iterm getNet]
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $iterm disconnect
-  $iterm connect $net
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $buffer_master "hold_pad_$pad_cells"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "hold_pad_net_$pad_cells"]
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $iterm disconnect
+    $iterm connect $net
+    incr pad_cells
+  }
   incr padded
 }
-puts "grt: $padded hold paths padded"
+puts "grt: $padded hold paths padded with $pad_cells buffers"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion_pads.rpt
 check_placement -verbose
