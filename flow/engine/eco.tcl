@@ -184,6 +184,31 @@ proc clock_driver {inst} {
 proc hold_worst {} {
   expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}
 }
+# The core clock window
+# Flat timing bounds the core skew at 100 ps over every flop and macro clock pin, the shards' included. The shards'
+# registers lie well inside the top's own window (365.8 to 413.7 ps against 354.5 to 455.3 ps at SS on run
+# engine-eco-3), so the top's registers set it, and they alone read 100.7 ps there, over the limit. No swap below
+# may widen the window past 96 ps, and one step narrows it to that.
+set window_limit 96.0
+proc core_window {} {
+  set low {}
+  set high {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match SDFH* [get_property [$pin instance] ref_name]]} continue
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend low [list $arrival [$pin instance]]
+  }
+  set sorted [lsort -real -index 0 $low]
+  return [list [lindex $sorted 0 0] [lindex $sorted end 0] $sorted]
+}
+proc window_width {} {
+  lassign [core_window] low high
+  expr {$high - $low}
+}
+set width [window_width]
+puts [format "eco: core clock window %.1f ps at the top's registers" $width]
+
 set skew_margin 5.0
 set skew_swaps 0
 for {set round 0} {$round < 10 && [worst_slack -max -corner slow] < $skew_margin} {incr round} {
@@ -218,7 +243,7 @@ for {set round 0} {$round < 10 && [worst_slack -max -corner slow] < $skew_margin
       $driver swapMaster [$db findMaster $new]
       set hold_after [hold_worst]
       if {[get_property [get_pins $name] slack_max] > $slack + 0.1 && [worst_slack -max -corner slow] >= min($wns, $skew_margin) - 0.01 &&
-          $hold_after >= min($hold, 1.0)} {
+          $hold_after >= min($hold, 1.0) && [window_width] <= max($width, $window_limit)} {
         puts [format "eco: clock of %s through %s as %s, setup WNS %.1f ps, TNS %.1f ps, hold %.1f ps" \
           [$capture getName] [$driver getName] $new [worst_slack -max -corner slow] \
           [total_negative_slack -max -corner slow] $hold_after]
@@ -319,7 +344,7 @@ for {set round 0} {$round < 6 && [hold_worst] < 0.0} {incr round} {
       set hold [hold_worst]
       $driver swapMaster [$db findMaster $new]
       if {[get_property [get_pins $name] slack_min] > $slack + 0.1 && [hold_worst] >= $hold - 0.01 &&
-          [worst_slack -max -corner slow] >= min($wns, 0.0) - 0.01} {
+          [worst_slack -max -corner slow] >= min($wns, 0.0) - 0.01 && [window_width] <= max($width, $window_limit)} {
         puts [format "eco: clock of %s through %s as %s for hold, hold %.1f ps, setup WNS %.1f ps" \
           [$capture getName] [$driver getName] $new [hold_worst] [worst_slack -max -corner slow]]
         incr hold_clock_swaps
@@ -333,6 +358,71 @@ for {set round 0} {$round < 6 && [hold_worst] < 0.0} {incr round} {
 }
 puts "eco: $hold_clock_swaps threshold swaps on the clock for hold"
 report_slack "after clock swaps for hold"
+
+# Narrow the core clock window by threshold swaps on clock drivers
+# The cell that drives the clock pins of the latest registers moves to its faster twin, that of the earliest to its
+# slower twin; where the driver has no such twin, the cell that drives its input is tried. A swap stays only if it
+# moves its register toward the middle, keeps the window from widening, and leaves setup and hold as the clock swaps
+# above do.
+set window_swaps 0
+set width [window_width]
+for {set round 0} {$round < 12 && $width > $window_limit} {incr round} {
+  lassign [core_window] low high sorted
+  set candidates [dict create]
+  foreach item $sorted {
+    lassign $item arrival inst
+    if {$arrival > $high - 1.0} {
+      set direction faster
+    } elseif {$arrival < $low + 1.0} {
+      set direction slower
+    } else {
+      continue
+    }
+    set driver [clock_driver [sta::sta_to_db_inst $inst]]
+    if {$driver ne "NULL" && ![dict exists $candidates $driver]} {
+      dict set candidates $driver [list $direction [get_full_name $inst]/CLK]
+    }
+  }
+  set accepted 0
+  dict for {driver item} $candidates {
+    lassign $item direction clock_pin
+    for {set level 0} {$level < 2 && $driver ne "NULL"} {incr level} {
+      set old [$driver getMaster]
+      set new [twin [$old getName] $direction]
+      if {$new ne "" && [$db findMaster $new] ne "NULL"} {
+        set before [window_width]
+        set arrival [get_property [get_pins $clock_pin] arrival_max_rise]
+        set wns [worst_slack -max -corner slow]
+        set hold [hold_worst]
+        $driver swapMaster [$db findMaster $new]
+        set moved [expr {[get_property [get_pins $clock_pin] arrival_max_rise] - $arrival}]
+        set after [window_width]
+        if {($direction eq "faster" ? $moved < -0.1 : $moved > 0.1) && $after <= $before + 0.01 &&
+            [worst_slack -max -corner slow] >= min($wns, $skew_margin) - 0.01 && [hold_worst] >= min($hold, 1.0)} {
+          puts [format "eco: %s as %s moves %s by %.1f ps, core clock window %.1f ps, setup WNS %.1f ps, hold %.1f ps" \
+            [$driver getName] $new $clock_pin $moved $after [worst_slack -max -corner slow] [hold_worst]]
+          incr window_swaps
+          incr accepted
+          break
+        }
+        $driver swapMaster $old
+      }
+      # The cell that drives this driver's input
+      set input NULL
+      foreach iterm [$driver getITerms] {
+        if {[[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+          break
+        }
+      }
+      set driver [expr {$input eq "NULL" || [$input getFirstOutput] eq "NULL" ? "NULL" : [[$input getFirstOutput] getInst]}]
+    }
+  }
+  set width [window_width]
+  if {!$accepted} break
+}
+puts [format "eco: %d threshold swaps on the clock for the window, core clock window %.1f ps" $window_swaps $width]
+report_slack "after window swaps"
 
 # Size cells where the swaps were not enough
 # Sizing changes footprints, so the cells it resizes are legalized and their nets rerouted below. On run
