@@ -55,6 +55,16 @@ proc snapshot {} {
 }
 
 read_parasitics $::env(ENGINE_DIR)/6_route.spef
+
+# Read the constraints again on the extracted parasitics
+# Each port's budget counts from the register nearest the mean clock arrival, chosen as the constraints are read;
+# chosen without parasitics, that register read the hold of the path from scan_in[2] 10 ps better than a register
+# chosen on them (run engine-route-4's routed database: -1.9 ps against -12.3 ps, and sign-off -8.5 ps). The
+# parasitics are read once more, since a load that the constraints set is timed wrongly until then.
+read_sdc $::env(ENGINE_SDC)
+free_scan_enable
+read_parasitics $::env(ENGINE_DIR)/6_route.spef
+puts "eco: port budgets count from [get_full_name [lindex $core 3]] and [get_full_name [lindex $host 3]]"
 report_slack "routed"
 report_checks -path_delay max -corner slow -group_path_count 20 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -24,6 +24,18 @@ foreach inst [$block getInsts] {
 pin_access
 global_route -congestion_report_file $::env(ENGINE_DIR)/logs/grt_congestion.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on routed parasitics
+# The constraints count each port's budget from the register nearest the mean clock arrival, chosen as they are
+# read. Read before any wire exists, they took a register that the routed clock reaches well away from that mean:
+# on run engine-route-4's routed database the hold of the scan_in[1] and scan_in[2] paths read about 12 ps worse
+# with the register chosen on its extracted parasitics (about 3 ps worse than sign-off, which chooses at each
+# corner), and this stage had read scan_in[1] over 30 ps. Parasitics are estimated again after, since a load that
+# the constraints set is timed wrongly until then.
+read_sdc $::env(ENGINE_SDC)
+free_scan_enable
+estimate_parasitics -global_routing
+puts "grt: port budgets count from [get_full_name [lindex $core 3]] and [get_full_name [lindex $host 3]]"
 puts [format "grt: before repair, setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
