@@ -46,3 +46,4 @@ engine-eco-1,88c8402,ECO by threshold swaps on engine-route-3's routed database;
 engine-route-4,31aa13c,global routing on fresh routes with port-flop buffers and hold pads; detailed routing; ECO with one pad (rerouting stopped),-10.0 at global routing (estimate); -23.7 extracted; +2.3 after the ECO's swaps,-26.8 at global routing (estimate),+5.8 at global routing (estimate); -2.8 extracted at FF,0,"0 after the eighth pass (19,127 after the first)","14 threads, 2 h 34 min, peak 26.2 GB; 580,506 um; 1 pin over the slew limit on the flow's count",engine-route-4.rst
 engine-eco-2,a42af5a,ECO without pads on engine-route-4's routed database; GDS and whole sign-off without drc (errors: buffer and net named alike),+2.3 (sign-off),0,-8.5 (sign-off; nets without parasitics),,not run,"184 swaps, no rerouting; 1 pin over the slew limit; yosys refuses the netlist",engine-route-4.rst
 engine-eco-3,59d7fbf,ECO without pads and with nets renamed on engine-route-4's routed database; GDS and whole sign-off without drc (open: hold -8.5; 1 slew pin),+2.3 (sign-off),0,-8.5 (sign-off),,not run,"184 swaps, 57 nets renamed; port skew passes; flat timing fails hold -27.4 and skew 100.7",engine-route-4.rst
+engine-route-5,c7cd8a9,global routing with port hold pads and constraints read on routed parasitics; detailed routing; ECO by threshold swaps; GDS; whole sign-off,-11.4 at global routing (estimate); -25.4 extracted; +10.1 (sign-off),0 (sign-off),"+5.4 (sign-off, FF)",0,"sign-off drc passes; 0 after the seventh pass (18,992 after the first)","14 threads, 1 h 24 min, peak 24.6 GB; 579,696 um; 56 swaps, no rerouting; 426.5 mW; drop VDD 1.14%, VSS 1.08%; flat timing fails hold -8.5 on scan_in[1]",engine-route-5.rst

@@ -4,7 +4,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
 
-The design is **not signed off**. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d). The top is routed to GDS on the shard's views. Its timing ECO (`flow/engine/eco.tcl`) now repairs the routed database by threshold swaps that keep every wire; on run engine-route-3's routed database it took setup from -24.5 to +3.4 ps, and the whole sign-off run without drc on the result (run engine-eco-1) passes every check but two, both open: the port flops' clock skew (57.6 ps against 45.45 ps) and slew on 65 pins. The drop (1.08% VSS, 1.14% VDD), setup and hold pass there. The global-route stage now clocks the early port flops through buffers and repairs slew again on a fresh global route, ahead of detailed routing. On the top rebuilt on it, with the ECO's hold pad left out and its buffers' nets renamed apart from the buffers (run engine-eco-3), sign-off passes 24 checks including port skew, setup, drop and lvs, and leaves hold (-8.5 ps on one scan input path) and slew (one pin at 329.6 ps) open; flat timing there fails on hold and on core skew (100.7 ps). The global-route stage now names those nets apart itself, and the top has to be routed again on it. Every open item is listed in `signoff/pending`.
+Both levels pass the whole sign-off. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d). The top, rebuilt from its global routing on commit c7cd8a9 with hold pads on its closest port paths and port budgets counted from registers chosen on routed parasitics, routes clean, and its ECO closes setup by threshold swaps alone, with no new cell and no rerouting; its whole sign-off run, drc included, gives SIGNOFF PASS (run engine-route-5), and its figures are in `runs/signoff.csv`. Of the project's own checks there, the scan shift simulation, the SLVT share, the 256x64 search and the flat insertion and skew pass; flat timing misses hold by 8.5 ps on one scan input path that sign-off reads at +10.9 ps. Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
@@ -17,18 +17,18 @@ Figures name the run in `runs/` and its commit. Figures of the top before detail
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit f9a9d62 |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit f9a9d62 |
 | Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.6 ps routed, sign-off (+65.1 ps in shard-2c) | shard-2d, b982a88 |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +3.4 ps, sign-off, after the ECO's threshold swaps on run engine-route-3's routed database (-24.5 ps before it); -27.9 ps in the first whole run | engine-eco-1 (88c8402), engine-route-2 (f6be442) |
-| Host clock 2 ns | setup slack at least 0 | +100.9 ps on global-route parasitics before repair (estimate) | engine-grt-2 |
-| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF, sign-off; top +2.4 ps, sign-off (engine-eco-1), -8.5 ps on the rebuilt top without its hold pad (engine-eco-3); flat timing -27.4 ps at FF on the rebuilt top | shard-2d, engine-eco-1, engine-eco-3 |
-| Core insertion delay | at most 595 ps, skew 100 ps | 444.3 ps with 97.1 ps skew (engine-eco-1); 455.3 ps with 100.7 ps skew on the rebuilt top (engine-eco-3), over the skew limit; flat with both levels' parasitics at SS | `make flat-timing`, engine-eco-1, engine-eco-3 |
-| Host insertion delay | at most 350 ps | 218.7 ps at the latest host flop, flat at SS | `make flat-timing`, engine-eco-1 |
-| SLVT share | at most 35% of instances | 10.0% of 113,467 cells (top after its ECO, eight routed shards) | `scripts/slvt_share.py`, engine-eco-1, shard-2d |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +10.1 ps, sign-off, after the ECO's threshold swaps (-25.4 ps extracted before them) | engine-route-5 (c7cd8a9) |
+| Host clock 2 ns | setup slack at least 0 | +38.4 ps at SS on the final stage's extraction; sign-off's setup check passes for both clocks (worst of all +10.1 ps) | engine-route-5 (c7cd8a9) |
+| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF, sign-off; top +5.4 ps at FF and +10.9 ps at SS, sign-off; flat timing -8.5 ps at SS on the path from scan_in[1] (its only miss) | shard-2d, engine-route-5 |
+| Core insertion delay | at most 595 ps, skew 100 ps | 345.0 to 435.7 ps, skew 90.7 ps, over 18,424 flop and macro clock pins, flat with both levels' parasitics at SS | `make flat-timing`, engine-route-5 |
+| Host insertion delay | at most 350 ps | 211.1 ps at the latest host flop, flat at SS | `make flat-timing`, engine-route-5 |
+| SLVT share | at most 35% of instances | 9.9% of 113,567 cells (top after its ECO, eight routed shards) | `scripts/slvt_share.py`, engine-route-5, shard-2d |
 | Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2d |
 | Channels between shards | at most 12 um | 11.83 um | engine-cts-2 |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed on M2 to M7, and sign-off's routing check passes | shard-2d, engine-route-2 |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD; top 1.14% VDD and 1.08% VSS, sign-off on the final database (estimates: typical-only SRAM power) | shard-2d, engine-eco-1 |
-| No 256x64 macro | none anywhere | none in the trimmed kit, both levels' netlists, databases, GDS and the shard's views | `make no-256x64`, engine-eco-1 |
-| Scan chains | every chain shifts | 37 of 37 chains shift on the top's clock-tree netlist with the routed shard | `scripts/scan_shift.py`, engine-cts-3, shard-2c |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed on M2 to M7, and sign-off's routing check passes | shard-2d, engine-route-5 |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD; top 1.14% VDD and 1.08% VSS, sign-off on the final database (estimates: typical-only SRAM power) | shard-2d, engine-route-5 |
+| No 256x64 macro | none anywhere | none in the trimmed kit, both levels' netlists, databases, GDS and the shard's views | `make no-256x64`, engine-route-5 |
+| Scan chains | every chain shifts | 37 of 37 chains shift on the top's final netlist with the routed shard | `scripts/scan_shift.py`, engine-route-5, shard-2c |
 | Shard size | 44,000 cells | 6,487 synthesized | shard-2c |
 | Top size | 32,000 cells | 29,646 synthesized, with 8 shard boxes | engine-cts-2 |
 
