@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/engine.mk
 include flow/checks.mk
 include flow/scan.mk
+include flow/handoff.mk
 
 # protocol models, outside CI
 model:
@@ -21,7 +22,7 @@ ci:
 	bash scripts/ci.sh
 
 # hand-off views of both levels
-views: shard engine
+views: shard engine handoff-flow_shard handoff-flow_engine
 
 # every level from a clean checkout to GDS, then sign-off and the project's checks
 signoff:

@@ -252,12 +252,15 @@ The core side treats the resets as joint when it sees both asserted at the same 
 Size
 ----
 
-================  ==================================  ==============  ===============
-Level             Planned instances (first estimate)  Locked ceiling  Macros
-================  ==================================  ==============  ===============
-``flow_shard``    22,000                              44,000          8
-``flow_engine``   16,000 on the spine                 32,000          64 in the shards
-================  ==================================  ==============  ===============
+=================  =====================  ====================  ================  ==================
+Level              First estimate         Corrected plan        Locked ceiling    Macros
+=================  =====================  ====================  ================  ==================
+``flow_shard``     22,000 instances       6,487 cells           13,000            8
+``flow_engine``    16,000 on the spine    31,595 cells          32,000            64 in the shards
+Whole block        about 190,000          about 83,500 cells    \-                64
+=================  =====================  ====================  ================  ==================
+
+The first estimates were written before any synthesis. The shard's was off by more than three times with the sizing parameter already at its largest value (four sub-tables), so the plan is corrected to the first synthesis count of each level, and the shard's ceiling to twice its 6,487 cells. The corrected plan for the whole block is eight shards and the top as synthesized. The estimate was corrected; no logic was added to reach it. After placement, the clock trees, hold buffers and repair, the routed block has 113,567 cells, 8,649 in each shard copy and 44,375 in the top (run engine-route-5, ``make slvt-share``, which counts every cell of the final netlists but taps and fill).
 
 ``SUBTABLES`` in ``flow_pkg`` stays at 4 unless the shard at 4 breaks a limit (the cell ceiling, 52% utilization with channels of at most 12 um, or timing). It is then 3, which gives 48 macros and 12,288 flows and leaves the throughput unchanged. The decision is taken from the first synthesis count, and the floorplan sizes are then derived again from it.
 

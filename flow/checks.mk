@@ -43,9 +43,9 @@ flat-timing:
 	cd $(ROOT) && $(FLAT_ENGINE) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --out $(CHECKS_DIR)/flat_timing \
 	  $(FLAT_OPTIONS)
 
-# Clock insertion and skew alone, functional mode at the slow corner
+# Clock insertion and skew alone, functional mode at the slow and fast corners
 clock-insertion:
-	cd $(ROOT) && $(FLAT_ENGINE) --modes func --corners slow --clock-only --out $(CHECKS_DIR)/clock_insertion \
+	cd $(ROOT) && $(FLAT_ENGINE) --modes func --corners slow fast --clock-only --out $(CHECKS_DIR)/clock_insertion \
 	  $(FLAT_OPTIONS)
 
 # The shard alone, with its own constraints

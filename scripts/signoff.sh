@@ -11,7 +11,7 @@ failures=()
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
+  echo "== $name: $* (started $(date -u +%FT%TZ))"
   local start=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
@@ -37,11 +37,13 @@ mkdir -p build/release
 step build make views
 
 # sign-off, the shard first, since the top reads its verdict
-step shard-signoff verdict build/release/flow_shard.log signoff run signoff/flow_shard.toml -j 8
-step engine-signoff verdict build/release/flow_engine.log signoff run signoff/flow_engine.toml -j 8
+# --record renews runs/signoff.csv from this run's figures.
+step shard-signoff verdict build/release/flow_shard.log signoff run signoff/flow_shard.toml --record -j 8
+step engine-signoff verdict build/release/flow_engine.log signoff run signoff/flow_engine.toml --record -j 13
 
 # the project's own checks
 step flat-timing make flat-timing
+step clock-insertion make clock-insertion
 step slvt-share make slvt-share
 step no-256x64 make no-256x64
 step scan-shift-shard make scan-shift-shard

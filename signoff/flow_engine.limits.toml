@@ -97,3 +97,8 @@ min = 1800
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 10
+
+# Outline of two rows of four shards at 52% utilization, 12 um channels and the spine, 2:1, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 112600

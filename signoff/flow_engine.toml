@@ -113,3 +113,12 @@ names = [
   "dma_in_data[127]"
 ]
 reason = "a read response uses bits 0 to 24 of the 128-bit DMA word; the rest carry no field"
+
+# Committed hand-off views, held to the ones that make views builds from the final database
+[[rebuilt]]
+committed = "views/flow_engine/flow_engine.lef"
+built = "build/flow_engine/handoff/flow_engine.lef"
+
+[[rebuilt]]
+committed = "views/flow_engine/flow_engine_*.lib"
+built = "build/flow_engine/handoff/flow_engine_*.lib"

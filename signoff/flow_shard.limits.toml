@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: twice the 22,000-instance estimate of one shard
-cells = 44000
+# Planned size: twice the 6,487 cells of the shard's first synthesis at four sub-tables, which corrects the
+# 22,000-instance estimate
+cells = 13000
 
 # The shard's share of the 2% static IR-drop budget per rail
 [limits]
@@ -31,3 +32,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.909
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at 52% utilization after routing, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 8060

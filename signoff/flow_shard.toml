@@ -73,3 +73,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds scan_en at 0"
+
+# Committed hand-off views, held to the ones that make views builds from the final database
+[[rebuilt]]
+committed = "views/flow_shard/flow_shard.lef"
+built = "build/flow_shard/handoff/flow_shard.lef"
+
+[[rebuilt]]
+committed = "views/flow_shard/flow_shard_*.lib"
+built = "build/flow_shard/handoff/flow_shard_*.lib"

@@ -119,6 +119,10 @@ report_slack "after threshold swaps, on the extracted parasitics"
 # the next one's scan input (run engine-route-3). On each path that misses, the first cell from the endpoint back to
 # the launching register whose outputs have 40 ps of setup slack moves to its slower twin (SLVT to LVT to RVT),
 # which keeps its footprint and wires.
+# A path from a data input port counts as missing under 20 ps. Flat timing counts the shards' registers into the
+# port's mean clock arrival and reads such paths up to 19 ps worse than sign-off: on run engine-route-5 the path from
+# scan_in[1] read -8.5 ps flat at SS and +10.9 ps at sign-off, and its input buffer as RVT gained 11.9 ps.
+set port_margin 20.0
 proc slower_twin {name} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour] && $flavour ne "R"} {
     return $base[dict get {SL L L R} $flavour]
@@ -131,12 +135,16 @@ for {set round 0} {$round < 6} {incr round} {
   set swaps 0
   foreach corner {fast slow} {
     # A swap invalidates the timer's paths, so each endpoint's path is found again just before it is used.
-    set endpoints [lmap path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
-                                    -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set endpoints [lmap path_end [find_timing_paths -path_delay min -corner $corner -slack_max $port_margin \
+                                    -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       get_full_name [$path_end pin]}]
     foreach name $endpoints {
       set path_end [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $name]] 0]
-      if {$path_end eq "" || [$path_end slack] >= 0.0} continue
+      if {$path_end eq ""} continue
+      # A port's name has no hierarchy separator, a register's clock pin has one. A path's slack is in seconds.
+      set start [get_full_name [get_property $path_end startpoint]]
+      set target [expr {[string first / $start] < 0 && $start ni {clk host_clk} ? $port_margin : 0.0}]
+      if {[$path_end slack] * 1e12 >= $target} continue
       set endpoint [[$path_end pin] instance]
       foreach pin [[$path_end path] pins] {
         if {[get_property $pin is_port]} break
