@@ -89,7 +89,7 @@ no-256x64:
 	cd $(ROOT) && $(CHECKS_PYTHON) scripts/no_macro_256.py \
 	  --netlist $(SHARD_SYNTH_V) --netlist $(SHARD_FINAL_V) --netlist $(ENGINE_SYNTH_V) --netlist $(ENGINE_FINAL_V) \
 	  --odb $(SHARD_FINAL_ODB) --odb $(ENGINE_FINAL_ODB) --gds $(SHARD_FINAL_GDS) --gds $(ENGINE_FINAL_GDS) \
-	  --folder $(KIT_DIR) --folder $(SHARD_VIEW_DIR) --report $(CHECKS_DIR)/no_256x64.txt
+	  --folder $(KIT_DIR) --folder $(SHARD_VIEW_DIR) --folder $(BUILD)/flow_engine/views --report $(CHECKS_DIR)/no_256x64.txt
 
 # Bad inputs that each check must refuse
 # Each case must fail, and for its own reason.
@@ -104,6 +104,10 @@ checks-bad:
 	cd $(ROOT) && ! $(CHECKS_PYTHON) scripts/no_macro_256.py --netlist tests/cases/netlist_256x64.v \
 	  --odb $(SHARD_FINAL_ODB) --gds $(SHARD_FINAL_GDS) --folder $(SHARD_VIEW_DIR) --report $(BAD_DIR)/no_256x64.txt
 	grep -q 'failed: tests/cases/netlist_256x64.v:[0-9]*: fakeram7_256x64 u_macro' $(BAD_DIR)/no_256x64.txt
+	@echo "== bad case: a netlist that names the 256x64 SRAM by its kit name"
+	cd $(ROOT) && ! $(CHECKS_PYTHON) scripts/no_macro_256.py --netlist tests/cases/netlist_fakeram_256x64.v \
+	  --odb $(SHARD_FINAL_ODB) --gds $(SHARD_FINAL_GDS) --folder $(SHARD_VIEW_DIR) --report $(BAD_DIR)/no_256x64_kit_name.txt
+	grep -q 'failed: tests/cases/netlist_fakeram_256x64.v:[0-9]*: fakeram_256x64 u_macro' $(BAD_DIR)/no_256x64_kit_name.txt
 	@echo "== bad case: a missing layout"
 	cd $(ROOT) && ! $(CHECKS_PYTHON) scripts/no_macro_256.py --netlist $(SHARD_FINAL_V) --odb $(SHARD_FINAL_ODB) \
 	  --gds $(BAD_DIR)/absent.gds --folder $(SHARD_VIEW_DIR) --report $(BAD_DIR)/no_256x64_missing.txt

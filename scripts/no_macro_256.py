@@ -10,7 +10,9 @@ import re
 import subprocess
 import sys
 
-NAME = "fakeram7_256x64"
+# The withdrawn macro is fakeram_256x64 in the stock kit; the 7-prefixed spelling is matched too.
+NAME = "fakeram_256x64"
+PATTERN = re.compile(r"fakeram7?_256x64")
 KEPT = "fakeram7_128x64"
 TIMEOUT = 600
 
@@ -19,7 +21,7 @@ def netlist_findings(path):
     """Return the findings and a count of the kept SRAM's instances."""
     text = path.read_text(errors="replace")
     findings = [f"{path}:{number}: {line.strip()[:100]}"
-                for number, line in enumerate(text.splitlines(), 1) if NAME in line]
+                for number, line in enumerate(text.splitlines(), 1) if PATTERN.search(line)]
     kept = len(re.findall(rf"^\s*{KEPT}\s", text, re.M))
     return findings, f"{kept} instances of {KEPT}"
 
@@ -50,12 +52,12 @@ def odb_findings(path):
         kind, _, rest = line.partition(" ")
         if kind == "master":
             masters += 1
-            if NAME in rest:
+            if PATTERN.search(rest):
                 findings.append(f"{path}: library master {rest}")
         elif kind == "inst":
             master, _, inst = rest.partition(" ")
             instances[master] += 1
-            if NAME in master or NAME in inst:
+            if PATTERN.search(master) or PATTERN.search(inst):
                 findings.append(f"{path}: instance {inst} of {master}")
         elif kind == "end":
             continue
@@ -73,7 +75,7 @@ def gds_findings(path):
     findings = []
     kept = 0
     for cell in layout.each_cell():
-        if NAME in cell.name:
+        if PATTERN.search(cell.name):
             findings.append(f"{path}: cell {cell.name} with {cell.parent_cells()} parents")
         if cell.name == KEPT:
             kept = sum(1 for _ in cell.each_parent_inst())
@@ -89,12 +91,12 @@ def folder_findings(path):
         if not file.is_file():
             continue
         files += 1
-        if NAME in file.name:
+        if PATTERN.search(file.name):
             findings.append(f"{file}: file name")
         data = file.read_bytes()
         if file.suffix == ".gz":
             data = gzip.decompress(data)
-        if NAME.encode() in data:
+        if re.search(PATTERN.pattern.encode(), data):
             findings.append(f"{file}: content")
     if not files:
         raise RuntimeError(f"{path}: no files")
