@@ -187,3 +187,59 @@ The 51.7 um spine routed globally without overflow, but its middle could not be 
      - low
      - The specification states that the tile array is centred on the die, as the power grid stage places it.
      - The top's ``ir`` check.
+
+
+Review of the routed block
+--------------------------
+
+Both levels were routed and signed off one run at a time before the block was built from a clean checkout. The routed block was reviewed against the requirements, the specification and the runs on record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - Flat timing failed hold by 8.5 ps at SS on the path from ``scan_in[1]`` that sign-off read at +10.9 ps. Each port budget counts from the register nearest the mean clock arrival, and flat timing counts the shards' registers into that mean, so its reference register is earlier.
+     - medium
+     - The ECO treats a path from a data input port as missing hold under 20 ps and moves a cell on it to a slower threshold twin. Flat timing keeps counting the shards' registers.
+     - ``make flat-timing``, both modes at SS and FF (run clean-1).
+   * - R27
+     - Flat timing read the top's parasitics a second time after the constraints, which replaced the shard's side of each of 1,208 nets across a partition pin. The shards' clocks then arrived about 22 ps early, setup at SS read +10.1 ps where it was -0.04 ps, and the summary rounded -0.04 to -0.0 and passed it.
+     - high
+     - Every copy's parasitics are read again after the top's, a driver with parasitics on one side of a partition pin only fails the check, and slack is kept to 0.01 ps. The ECO repairs setup to a margin of 20 ps, since flat timing reads paths from a shard's outputs into the top about 10 ps worse than the shard's timing view.
+     - ``make flat-timing`` (run clean-1).
+   * - R28
+     - The block's core skew of 90.7 ps leaves less than 10 ps to its 100 ps limit, and the shard's own tree reaches 210.7 ps against its 200 ps share. Each shard clock gate drives its whole bank through a tree of its own, six cells deep, and latency balancing pads the ungated flops and SRAMs to that depth.
+     - medium
+     - Clock gates cloned into copies of at most 16 registers, with the tree built on the clk net alone, took the routed shard to 138.8 to 160.8 ps (run shard-3). The top has not been rebuilt on it, so the block keeps the shard of run shard-2d and the row stays open.
+     - Run shard-3, ``make clock-insertion``.
+   * - R29
+     - The top's M6 wires over the shards couple to the shards' wires, and neither level's extraction sees it.
+     - medium
+     - ``make merged-timing`` extracts the top's layout with every shard copy in place and times it flat. The top has 431 um of M6 over the shards, and the merged parasitics move flat slack by at most 2 ps.
+     - ``make merged-timing`` (run engine-merged-1).
+   * - R30
+     - An ECO that pads or sizes rerouted the whole die and restarted on DRT-1231 at untouched pins.
+     - medium
+     - The ECO holds every other net's wiring as fixed special wiring and routes only the changed nets.
+     - Run engine-eco-4.
+   * - R31
+     - No integration notes existed, and the README showed the placed top.
+     - low
+     - The Flow engine integration guide is written, and the README shows the routed top.
+     - Run clean-1.
+   * - R32
+     - The hand-off views were built but never held against a rebuild.
+     - low
+     - The LEF and Liberty views of both levels are committed, and sign-off's ``rebuilt`` check compares them with the ones built.
+     - Sign-off of both levels (run clean-1).
+   * - R33
+     - The 256x64 search matched only ``fakeram7_256x64``, while the kit names the withdrawn macro ``fakeram_256x64``.
+     - medium
+     - The search matches both names, and a bad case under the kit's name fails.
+     - ``make no-256x64``, ``make checks-bad``.

@@ -48,6 +48,25 @@ clock-insertion:
 	cd $(ROOT) && $(FLAT_ENGINE) --modes func --corners slow fast --clock-only --out $(CHECKS_DIR)/clock_insertion \
 	  $(FLAT_OPTIONS)
 
+# Flat timing on the merged layout
+# The top's final DEF with every shard copy's routed layout in place is extracted in one piece, so that the
+# coupling between the top's wires and the shards' is in the parasitics.
+MERGED_DIR := $(CHECKS_DIR)/merged
+KIT_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
+.PHONY: merged-timing
+merged-timing: ENGINE_FINAL_SPEF = $(MERGED_DIR)/merged.spef
+merged-timing:
+	@mkdir -p $(MERGED_DIR)
+	cd $(ROOT) && $(CHECKS_PYTHON) scripts/merge_def.py --top $(BUILD)/flow_engine/final.def \
+	  --block $(BUILD)/flow_shard/final.def $(foreach lef,$(KIT_LEFS),--lef $(lef)) --out $(MERGED_DIR)/merged.def
+	cd $(ROOT) && KIT_DIR=$(KIT_DIR) THREADS=$(CHECK_THREADS) LAYOUT=$(MERGED_DIR)/merged.def \
+	  SPEF=$(MERGED_DIR)/merged.spef openroad -exit -no_splash flow/engine/extract_merged.tcl 2>&1 \
+	  | tee $(MERGED_DIR)/extract.log
+	@test -s $(MERGED_DIR)/merged.spef
+	cd $(ROOT) && $(FLAT_ENGINE) --merged --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --out $(CHECKS_DIR)/flat_timing_merged
+
 # The shard alone, with its own constraints
 flat-timing-shard:
 	cd $(ROOT) && $(CHECKS_PYTHON) scripts/flat_timing.py --design flow_shard --sdc constraints/flow_shard.sdc \

@@ -16,7 +16,8 @@ MACRO = "fakeram7_128x64"
 FIELDS = {
     "corner": 1, "mode": 1, "copies": None, "parasitics": 1, "held_gates": 1, "unconstrained": 1,
     "constraint_warnings": 1, "setup_wns_ps": 1, "setup_tns_ps": 1, "hold_wns_ps": 1, "hold_tns_ps": 1,
-    "clock_driver": 3, "core_sinks": 9, "core_copy": 6, "core_own": 5, "host_sinks": 7, "done": 0,
+    "clock_driver": 3, "core_sinks": 9, "core_copy": 6, "core_own": 5, "host_sinks": 7, "partially_annotated": 1,
+    "done": 0,
 }
 
 
@@ -29,6 +30,8 @@ def parse_arguments():
     parser.add_argument("--block", default="", help="hardened partition linked flat")
     parser.add_argument("--block-count", type=int, default=0)
     parser.add_argument("--block-spef", default="")
+    parser.add_argument("--merged", action="store_true",
+                        help="the top's parasitics come from the merged layout and hold every copy")
     parser.add_argument("--macros", type=int, required=True, help="SRAM clock pins expected on the core clock")
     parser.add_argument("--host-clock", default="")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -81,12 +84,20 @@ def judge(args, mode, corner, results):
 
     # Judge setup at the slow corner and hold at both
     setup, hold = number(results, "setup_wns_ps"), number(results, "hold_wns_ps")
-    lines.append(f"{label}: setup WNS {setup:.1f} ps, TNS {number(results, 'setup_tns_ps'):.1f} ps; "
-                 f"hold WNS {hold:.1f} ps, TNS {number(results, 'hold_tns_ps'):.1f} ps")
+    lines.append(f"{label}: setup WNS {setup:.2f} ps, TNS {number(results, 'setup_tns_ps'):.2f} ps; "
+                 f"hold WNS {hold:.2f} ps, TNS {number(results, 'hold_tns_ps'):.2f} ps")
     if corner == "slow" and setup < 0 and not args.clock_only:
-        failures.append(f"{label}: setup WNS {setup:.1f} ps")
+        failures.append(f"{label}: setup WNS {setup:.2f} ps")
     if corner in ("slow", "fast") and hold < 0 and not args.clock_only:
-        failures.append(f"{label}: hold WNS {hold:.1f} ps")
+        failures.append(f"{label}: hold WNS {hold:.2f} ps")
+
+    # Check that every driver has parasitics on both sides of a partition pin
+    if args.spef:
+        if "partially_annotated" not in results:
+            failures.append(f"{label}: no count of partially annotated drivers")
+        elif int(results["partially_annotated"][0]):
+            failures.append(f"{label}: {results['partially_annotated'][0]} drivers with parasitics on one side of "
+                            "a partition pin only")
 
     # Count unconstrained endpoints
     unconstrained = int(results["unconstrained"][0])
@@ -163,8 +174,10 @@ def main():
 
     # Check the other inputs
     inputs = [args.sdc, *args.netlist, args.kit]
-    if args.block:
+    if args.block and not args.merged:
         inputs.append(args.block_spef)
+    if args.merged:
+        args.block_spef = ""
     missing = [path for path in inputs if not path or not pathlib.Path(path).exists()]
     if missing:
         for path in missing:

@@ -93,9 +93,12 @@ if {$::env(FLAT_SPEF) ne ""} {
     puts "flat: running without parasitics for $design, every figure is an estimate"
     result parasitics none
 }
-foreach copy $copies {
-    puts "flat: reading $::env(FLAT_BLOCK_SPEF) for $copy"
-    read_spef -path $copy $::env(FLAT_BLOCK_SPEF)
+# Parasitics of the merged layout hold every copy already.
+if {$::env(FLAT_BLOCK_SPEF) ne ""} {
+    foreach copy $copies {
+        puts "flat: reading $::env(FLAT_BLOCK_SPEF) for $copy"
+        read_spef -path $copy $::env(FLAT_BLOCK_SPEF)
+    }
 }
 
 # Apply the constraints with the built tree
@@ -104,10 +107,25 @@ set ::clock_tree_built 1
 puts "flat: reading $::env(FLAT_SDC) in mode $mode"
 read_sdc $::env(FLAT_SDC)
 
-# Read the top parasitics again
-# A load set after the parasitics is timed wrongly until they are read again.
+# Read the parasitics again
+# A load set after the parasitics is timed wrongly until they are read again. The top's file replaces the whole of
+# every net that crosses a partition pin, which drops the partition's side of it, so each copy's file follows.
 if {$::env(FLAT_SPEF) ne ""} {
     read_spef $::env(FLAT_SPEF)
+}
+if {$::env(FLAT_BLOCK_SPEF) ne ""} {
+    foreach copy $copies {
+        read_spef -path $copy $::env(FLAT_BLOCK_SPEF)
+    }
+}
+
+# Count drivers with parasitics on one side of a partition pin only
+if {$::env(FLAT_SPEF) ne ""} {
+    set annotation [capture {report_parasitic_annotation}]
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "flat: report_parasitic_annotation printed no count of partially unannotated drivers"
+    }
+    result partially_annotated $partial
 }
 set_propagated_clock [all_clocks]
 
@@ -138,10 +156,10 @@ result constraint_warnings [llength [regexp -all -inline -line {^Warning} $other
 
 # Report setup and hold
 puts "flat: timing setup and hold"
-result setup_wns_ps [format %.1f [worst_slack -max]]
-result setup_tns_ps [format %.1f [total_negative_slack -max]]
-result hold_wns_ps [format %.1f [worst_slack -min]]
-result hold_tns_ps [format %.1f [total_negative_slack -min]]
+result setup_wns_ps [format %.3f [worst_slack -max]]
+result setup_tns_ps [format %.3f [total_negative_slack -max]]
+result hold_wns_ps [format %.3f [worst_slack -min]]
+result hold_tns_ps [format %.3f [total_negative_slack -min]]
 keep {report_checks -path_delay max -group_path_count 20 -format end}
 keep {report_checks -path_delay min -group_path_count 20 -format end}
 keep {report_checks -path_delay max -fields {slew cap fanout} -digits 1}

@@ -5,9 +5,9 @@
 # extracted parasitics and repairs it by threshold swaps, which keep each cell's footprint, pins and wires: setup
 # on the data paths, hold on short paths, and setup again by clocking a register later or earlier through its clock
 # driver's twin. Only if setup still misses does it size cells, and only if hold misses does it pad a path with a
-# buffer; those cells are then legalized with every other cell locked and the nets on them rerouted, which reworks
-# the whole die (about an hour in run engine-route-3). The stage fails if a net has lost its wire or the router
-# leaves markers.
+# buffer; those cells are then legalized with every other cell locked, and only the nets on them are rerouted while
+# every other wire is held as it is (reroute_only in reroute.tcl). The stage fails if a net has lost its wire or
+# the router leaves markers.
 
 read_db $::env(ENGINE_DIR)/6_route.odb
 source [file join [file dirname [info script]] libraries.tcl]
@@ -34,7 +34,7 @@ proc report_slack {when} {
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 }
 
-# Every signal net's pins, and every cell's master and place
+# Every signal net's pins and wire, and every cell's master and place
 proc signal_net {net} {
   expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
@@ -45,13 +45,17 @@ proc snapshot {} {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   set nets [dict create]
+  set wired [dict create]
   foreach net [$block getNets] {
     if {![signal_net $net]} continue
     set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
     dict set nets [$net getName] [lsort $pins]
+    if {[$net getWire] ne "NULL"} {
+      dict set wired [$net getName] 1
+    }
   }
-  return [list $cells $nets]
+  return [list $cells $nets $wired]
 }
 
 read_parasitics $::env(ENGINE_DIR)/6_route.spef
@@ -68,7 +72,7 @@ puts "eco: port budgets count from [get_full_name [lindex $core 3]] and [get_ful
 report_slack "routed"
 report_checks -path_delay max -corner slow -group_path_count 20 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-lassign [snapshot] cells_before nets_before
+lassign [snapshot] cells_before nets_before wired_before
 
 # The global router follows the stage's edits only where they need new wires
 # A swap's callback crashed the router while it had not been started (signal 11 in GlobalRouter::addDirtyNet). In its
@@ -103,7 +107,10 @@ foreach net [$block getNets] {
     lappend detached $wire $net
   }
 }
-repair_timing -setup -setup_margin 10 -sequence "vt_swap" -skip_pin_swap -skip_last_gasp -max_iterations 600
+# The margin covers flat timing, which reads paths from a shard's outputs into the top about 10 ps worse than the
+# shard's timing view: on run engine-route-5 the path from u_shard0/u_output.vic_fp[12] read -0.04 ps flat at SS
+# and +10.1 ps here.
+repair_timing -setup -setup_margin 20 -sequence "vt_swap" -skip_pin_swap -skip_last_gasp -max_iterations 600
 foreach {wire net} $detached {
   if {[$net getWire] ne "NULL"} {
     error "eco: net [$net getName] got a new wire during the threshold swaps"
@@ -551,13 +558,18 @@ if {$incremental} {
   global_route -end_incremental -congestion_report_file $logs/eco_congestion.rpt
 }
 
-# Nets to reroute: new nets, nets whose pins changed, and nets on new, resized or moved cells
+# Nets to reroute: new nets, nets whose pins changed, nets on new, resized or moved cells, and nets that lost
+# their wire
+# Incremental global routing removes the wires of every net that an edit touches, those on a sizing pass's
+# threshold swaps too, and only the nets in this list get new ones.
 lassign [snapshot] cells_after nets_after
 set reroute {}
 foreach net [$block getNets] {
   if {![signal_net $net]} continue
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
+    lappend reroute $net
+  } elseif {[dict exists $wired_before $name] && [$net getWire] eq "NULL"} {
     lappend reroute $net
   }
 }
@@ -575,7 +587,7 @@ puts "eco: [llength $reroute] nets to reroute"
 
 if {[llength $reroute]} {
   set report $logs/eco_violations.rpt
-  reroute $reroute $report
+  set reroute [reroute_only $reroute $report]
   set markers [read_markers $report]
   puts "eco: [llength $markers] markers after rerouting"
   if {[llength $markers]} {

@@ -104,3 +104,199 @@ proc reroute {nets report} {
   error "$::stage: detailed routing stopped four times on pins without access"
 }
 
+
+# Shapes of a routed wire: segments and vias along its paths, then its patches
+# The path iterator leaves out the router's patches (RECT), so they are read from the wire's raw data, in the
+# order of the decoder's RECT steps, and placed against the point before each one.
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        lappend shapes [list via $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+      } else {
+        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # Find the layer and reference point of each patch
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set anchors {}
+  set point {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_SHORT ||
+        $opcode == $::odb::dbWireDecoder_JUNCTION || $opcode == $::odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      lappend anchors [list $layer {*}$point]
+    }
+  }
+  if {![llength $anchors]} {
+    return $shapes
+  }
+
+  # Read each patch's offsets from the raw data
+  # A patch is raw opcode 14 (WOP_RECT) under a five-bit mask, followed by three operands.
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  if {[llength $offsets] != [llength $anchors]} {
+    error "$::stage: [[$wire getNet] getName] has [llength $anchors] patches but [llength $offsets] in its data"
+  }
+  foreach anchor $anchors offset $offsets {
+    lassign $anchor layer x y
+    lassign $offset dx1 dy1 dx2 dy2
+    lappend shapes [list box $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+  }
+  return $shapes
+}
+
+# Route the given nets again and keep every other wire as it is
+# The router reroutes every regular signal net in its first pass. Each other signal net is held for the run as a
+# special net: its wire is detached and its shapes are copied into a special wire, which the router treats as
+# fixed. Its global routes are set aside too, since the router stops on a special net's guides (DRT-0218).
+# Afterwards the copies are removed, and the wires and guides attached again, unchanged. The held nets are never
+# routed, so an untouched pin without an access point (DRT-1231) cannot stop the run.
+proc route_holding_others {nets report} {
+  global block
+  set started [clock milliseconds]
+  set selected [dict create]
+  foreach net $nets {
+    dict set selected [$net getName] 1
+  }
+
+  # Hold every other signal net
+  set held {}
+  set shape_count 0
+  foreach net [$block getNets] {
+    if {[dict exists $selected [$net getName]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [wire_shapes $wire]
+      $wire detach
+      set special [odb::dbSWire_create $net ROUTED]
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via x y
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          lassign $shape kind layer x1 y1 x2 y2
+          odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+        }
+      }
+      incr shape_count [llength $shapes]
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held $net $wire $guides
+  }
+  puts [format "%s: %d nets held with %d shapes, %d nets to route (%.0f s)" $::stage [expr {[llength $held] / 3}] \
+    $shape_count [llength $nets] [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+  # Remove the stored access points
+  # The router crashed while it stored its access points (signal 11 in dbITerm::setAccessPoint) when those of the
+  # earlier routing were still in the database. It stores new ones for the pins that it routes.
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+
+  # Remove the wires of the nets to route
+  foreach net $nets {
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # Route
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+
+  # Release the held nets
+  set rewired 0
+  foreach {net wire guides} $held {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      incr rewired
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $copy setIsConnectedToTerm $to_term
+      $copy setIsJumper $jumper
+    }
+  }
+  if {$failed} {
+    error "$::stage: detailed routing stopped: $message"
+  }
+  if {$rewired} {
+    error "$::stage: the router wired $rewired held nets"
+  }
+  foreach net $nets {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "$::stage: [$net getName] has no wire after routing"
+    }
+  }
+  puts [format "%s: %d nets rerouted, every other wire kept (%.0f s)" $::stage [llength $nets] \
+    [expr {([clock milliseconds] - $started) / 1000.0}]]
+}
+
+# Reroute the given nets, and held nets named at the markers left
+# A held wire cannot give way to a new one, so a net that the router names at a marker is rerouted in the next
+# round. Returns the nets rerouted in the last round.
+proc reroute_only {nets report} {
+  for {set round 1} {$round <= 3} {incr round} {
+    route_holding_others $nets $report
+    set markers [read_markers $report]
+    puts "$::stage: round $round, [llength $nets] nets rerouted, [llength $markers] markers"
+    set added 0
+    foreach marker $markers {
+      foreach name [dict get $marker nets] {
+        set net [find_named Net $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+          puts "$::stage: $name is named at a marker, rerouting it as well"
+          lappend nets $net
+          incr added
+        }
+      }
+    }
+    if {!$added} break
+  }
+  return $nets
+}
