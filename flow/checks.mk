@@ -53,7 +53,7 @@ clock-insertion:
 # coupling between the top's wires and the shards' is in the parasitics.
 MERGED_DIR := $(CHECKS_DIR)/merged
 KIT_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_128x64.lef $(SHARD_VIEW_DIR)/flow_shard.lef
 .PHONY: merged-timing
 merged-timing: ENGINE_FINAL_SPEF = $(MERGED_DIR)/merged.spef
 merged-timing:
