@@ -8,9 +8,9 @@ The GDS contains the cell ``fakeram7_128x64`` without layout, in 64 placements, 
 Outline and pins
 ----------------
 
-The outline is 474.606 x 237.06 um, 112,510 um2 RUN_REF. Each shard is 100.062 x 80.46 um (run shard-2d, commit b982a88).
+The outline is 474.606 x 237.06 um, 112,510 um2 (run clean-1, commit e049659). Each shard is 100.062 x 80.46 um (run shard-2d, commit b982a88).
 
-The signal pins are listed below by edge, from the routed database RUN_REF. Positions are pin centres in um from the lower-left corner of the outline, x on the north and south edges and y on the west and east edges. The bits of one bus share a row as long as no two neighbouring bits lie more than 5 um apart. The tables are written by ``scripts/pin_table.py`` from the final DEF, so run it again rather than edit them.
+The signal pins are listed below by edge, from the routed database (run clean-1, commit e049659). Positions are pin centres in um from the lower-left corner of the outline, x on the north and south edges and y on the west and east edges. The bits of one bus share a row as long as no two neighbouring bits lie more than 5 um apart. The tables are written by ``scripts/pin_table.py`` from the final DEF, so run it again rather than edit them.
 
 .. include:: pin_table.rst
 
@@ -60,11 +60,11 @@ The static drop limit of 2% per rail is shared between the levels, because their
 =================================  =====  ==========================================================
 Figure                             Limit  Result (estimate)
 =================================  =====  ==========================================================
-Static drop of the top, ``VDD``    1.5%   1.14% RUN_REF
-Static drop of the top, ``VSS``    1.5%   1.08% RUN_REF
+Static drop of the top, ``VDD``    1.5%   1.14% (run clean-1, commit e049659)
+Static drop of the top, ``VSS``    1.5%   1.08% (run clean-1, commit e049659)
 Static drop of a shard             0.5%   0.29% ``VDD``, 0.33% ``VSS`` (run shard-2d, commit b982a88)
 Static drop of the block           2%     1.43% ``VDD``, 1.41% ``VSS``, the sum of the rows above
-Power on the workload bench at TT         426.5 mW RUN_REF
+Power on the workload bench at TT         426.5 mW (run clean-1, commit e049659)
 =================================  =====  ==========================================================
 
 Clocks
@@ -72,13 +72,13 @@ Clocks
 
 ``clk`` (core, 909 ps) and ``host_clk`` (host DMA, 2 ns, asynchronous to ``clk``) enter on M7 at the centre of the north edge, with ``host_clk`` 2.048 um west of ``clk``. The core clock runs down the middle channel to the spine, where two hand-placed H-trees feed the eight shard clock pins and the top's registers. The host clock reaches only the host logic in the spine centre.
 
-You balance your clock tree against the insertion delays below. They were measured flat with the parasitics of both levels and 5% OCV, from each clock pin driven by a ``BUFx4_ASAP7_75t_L``, over 18,424 flop and macro clock pins of ``clk`` (64 of them macros) and 319 flop clock pins of ``host_clk`` RUN_REF.
+You balance your clock tree against the insertion delays below. They were measured flat with the parasitics of both levels and 5% OCV, from each clock pin driven by a ``BUFx4_ASAP7_75t_L``, over 18,424 flop and macro clock pins of ``clk`` (64 of them macros) and 319 flop clock pins of ``host_clk`` (run clean-1, commit e049659).
 
 ======  =================  ========  =======  =================
 Corner  ``clk``            Mean      Skew     ``host_clk``
 ======  =================  ========  =======  =================
-SS      345.0 to 435.7 ps  394.5 ps  90.7 ps  188.0 to 211.1 ps
-FF      224.3 to 280.2 ps  254.9 ps  56.0 ps  115.0 to 129.5 ps
+SS      345.0 to 437.8 ps  408.8 ps  92.7 ps  188.0 to 211.1 ps
+FF      224.2 to 290.6 ps  266.1 ps  66.3 ps  115.0 to 129.5 ps
 Limit   at most 595 ps               100 ps   at most 350 ps
 ======  =================  ========  =======  =================
 
@@ -178,7 +178,7 @@ Test
 
 The block has full scan with mux-D flops, 18,679 of them in 37 chains, stitched by location in the layout. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and every flop is on a chain. Shift both clocks at 100 MHz with ``scan_en`` at 1, and hold ``scan_en`` at 0 in functional mode. The clock gates are open while ``scan_en`` is 1, so gated registers shift too. The SRAM contents are not on any chain.
 
-The scan flop (SDFH) has only an inverted output, so each flop inverts the shifted data, and a chain's length decides whether ``scan_out`` shows its input true or inverted. The lengths were traced by ``make scan-shift`` on the final netlists RUN_REF, which then shifted a pattern through all 37 chains.
+The scan flop (SDFH) has only an inverted output, so each flop inverts the shifted data, and a chain's length decides whether ``scan_out`` shows its input true or inverted. The lengths were traced by ``make scan-shift`` on the final netlists (run clean-1, commit e049659), which then shifted a pattern through all 37 chains.
 
 .. list-table::
    :header-rows: 1

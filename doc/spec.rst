@@ -260,7 +260,7 @@ Level              First estimate         Corrected plan        Locked ceiling  
 Whole block        about 190,000          about 83,500 cells    \-                64
 =================  =====================  ====================  ================  ==================
 
-The first estimates were written before any synthesis. The shard's was off by more than three times with the sizing parameter already at its largest value (four sub-tables), so the plan is corrected to the first synthesis count of each level, and the shard's ceiling to twice its 6,487 cells. The corrected plan for the whole block is eight shards and the top as synthesized. The estimate was corrected; no logic was added to reach it. After placement, the clock trees, hold buffers and repair, the routed block has 113,567 cells, 8,649 in each shard copy and 44,375 in the top (run engine-route-5, ``make slvt-share``, which counts every cell of the final netlists but taps and fill).
+The first estimates were written before any synthesis. The shard's was off by more than three times with the sizing parameter already at its largest value (four sub-tables), so the plan is corrected to the first synthesis count of each level, and the shard's ceiling to twice its 6,487 cells. The corrected plan for the whole block is eight shards and the top as synthesized. The estimate was corrected; no logic was added to reach it. After placement, the clock trees, hold buffers and repair, the routed block has 113,567 cells, 8,649 in each shard copy and 44,375 in the top (run clean-1, ``make slvt-share``, which counts every cell of the final netlists but taps and fill).
 
 ``SUBTABLES`` in ``flow_pkg`` stays at 4 unless the shard at 4 breaks a limit (the cell ceiling, 52% utilization with channels of at most 12 um, or timing). It is then 3, which gives 48 macros and 12,288 flows and leaves the throughput unchanged. The decision is taken from the first synthesis count, and the floorplan sizes are then derived again from it.
 

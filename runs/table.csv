@@ -47,3 +47,7 @@ engine-route-4,31aa13c,global routing on fresh routes with port-flop buffers and
 engine-eco-2,a42af5a,ECO without pads on engine-route-4's routed database; GDS and whole sign-off without drc (errors: buffer and net named alike),+2.3 (sign-off),0,-8.5 (sign-off; nets without parasitics),,not run,"184 swaps, no rerouting; 1 pin over the slew limit; yosys refuses the netlist",engine-route-4.rst
 engine-eco-3,59d7fbf,ECO without pads and with nets renamed on engine-route-4's routed database; GDS and whole sign-off without drc (open: hold -8.5; 1 slew pin),+2.3 (sign-off),0,-8.5 (sign-off),,not run,"184 swaps, 57 nets renamed; port skew passes; flat timing fails hold -27.4 and skew 100.7",engine-route-4.rst
 engine-route-5,c7cd8a9,global routing with port hold pads and constraints read on routed parasitics; detailed routing; ECO by threshold swaps; GDS; whole sign-off,-11.4 at global routing (estimate); -25.4 extracted; +10.1 (sign-off),0 (sign-off),"+5.4 (sign-off, FF)",0,"sign-off drc passes; 0 after the seventh pass (18,992 after the first)","14 threads, 1 h 24 min, peak 24.6 GB; 579,696 um; 56 swaps, no rerouting; 426.5 mW; drop VDD 1.14%, VSS 1.08%; flat timing fails hold -8.5 on scan_in[1]",engine-route-5.rst
+shard-3,2d8a96f with the gate-split patch,shard to GDS and whole sign-off (trial; not in the block),+118.5 (sign-off),0,+17.1 (sign-off),,0,"insertion 138.8 to 160.8 ps against 174.3 to 210.7; rebuilt and record fail as expected",shard-3.rst
+engine-eco-4,0674917 with the reroute procedure,demonstration: one hold pad and one resize on the routed top,+10.2 (extracted),0,+7.0,,"0 after the second pass","4 nets rerouted in 132 s, every other net identical",engine-eco-4.rst
+engine-merged-1,643ed6c,merged layout extraction and flat timing on the main build,+9.64 (flat merged),0,+5.37 (flat),,,"coupling moves flat slack by at most 1.6 ps",engine-merged-1.rst
+clean-1,2d8a96f to e049659,clean checkout to GDS; both sign-off runs with --record and every project check; release runs; four DRC draws,+19.4 (sign-off); +11.66 flat,0,+5.5 (sign-off FF),0,"0; drc passes on 5 draws (471 of 1,152 windows)","build 2 h 55 min; 579,633 um; 247 ECO swaps; both levels SIGNOFF PASS",clean-1.rst

@@ -2,35 +2,61 @@
 
 The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chip SRAM and leaves cold ones in a host-memory table. Two ingress pipes each offer one 104-bit five-tuple key per cycle. The top (`flow_engine`) hashes each key once and sends it to one of eight identical hardened shard partitions (`flow_shard`), each a 4-way d-left table on eight 128x64 SRAM macros, 64 macros and 16,384 flows in all. Misses are read from the host, and evicted flows are written back to it, over a 128-bit DMA interface in its own 500 MHz clock domain. The block is built for ASAP7 at 1.1 GHz.
 
-![Top after its clock tree, eight routed shard views around the spine](doc/engine-placed.png)
+![Routed top with its eight shards, run clean-1](runs/pictures/clean-1-small.png)
 
-Both levels pass the whole sign-off. The shard partition is routed to GDS on its final outline, and its whole sign-off run gives SIGNOFF PASS (run shard-2d). The top, rebuilt from its global routing on commit c7cd8a9 with hold pads on its closest port paths and port budgets counted from registers chosen on routed parasitics, routes clean, and its ECO closes setup by threshold swaps alone, with no new cell and no rerouting; its whole sign-off run, drc included, gives SIGNOFF PASS (run engine-route-5), and its figures are in `runs/signoff.csv`. Of the project's own checks there, the scan shift simulation, the SLVT share, the 256x64 search and the flat insertion and skew pass; flat timing misses hold by 8.5 ps on one scan input path that sign-off reads at +10.9 ps. Every open item is listed in `signoff/pending`.
+## Status
+
+The block is signed off. Run clean-1 built both levels from a clean checkout to GDS, and its sign-off gave SIGNOFF PASS on the shard (28 checks) and on the top (29 checks, the die-area goals included), on commit e049659. Every project script passed in the same run: flat timing in both modes at SS and FF, clock insertion and skew at SS and FF, the SLVT share, the 256x64 search, the scan shift through all 37 chains, the four-state reset check and the floorplan check. How the run's checkout moved from commit 2d8a96f through 643ed6c to e049659, before the stages that read the changed files, is in `runs/clean-1.rst`.
+
+Three items stay open in `signoff/pending`, none of which fails a check of the specification's limits: the shard's own clock tree reaches 210.7 ps against its 200 ps share of the insertion limit (a fix on the shard alone gives 160.8 ps, run shard-3, but the top has not been rebuilt on it), two mutant survivors that no bench check can reach, and the top-to-shard coupling, which `make merged-timing` measures but `make signoff` does not yet run.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
 ## Targets
 
-Figures name the run in `runs/` and its commit. Figures of the top before detailed routing rest on the shard's views and on placement or global-route parasitics, and are estimates.
+Every figure comes from run clean-1, one `make signoff` from a clean checkout whose sign-off and checks ran on commit e049659 (record `runs/clean-1.rst`). Power and IR figures rest on the SRAM's typical-only view and are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Lookup latency, ingress to result | at most 10 cycles | 9 cycles | bench `workload`, sign-off bench check, commit f9a9d62 |
-| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (1,823 when every lookup misses) | bench `workload` and `allmiss`, commit f9a9d62 |
-| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.6 ps routed, sign-off (+65.1 ps in shard-2c) | shard-2d, b982a88 |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +10.1 ps, sign-off, after the ECO's threshold swaps (-25.4 ps extracted before them) | engine-route-5 (c7cd8a9) |
-| Host clock 2 ns | setup slack at least 0 | +38.4 ps at SS on the final stage's extraction; sign-off's setup check passes for both clocks (worst of all +10.1 ps) | engine-route-5 (c7cd8a9) |
-| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF, sign-off; top +5.4 ps at FF and +10.9 ps at SS, sign-off; flat timing -8.5 ps at SS on the path from scan_in[1] (its only miss) | shard-2d, engine-route-5 |
-| Core insertion delay | at most 595 ps, skew 100 ps | 345.0 to 435.7 ps, skew 90.7 ps, over 18,424 flop and macro clock pins, flat with both levels' parasitics at SS | `make flat-timing`, engine-route-5 |
-| Host insertion delay | at most 350 ps | 211.1 ps at the latest host flop, flat at SS | `make flat-timing`, engine-route-5 |
-| SLVT share | at most 35% of instances | 9.9% of 113,567 cells (top after its ECO, eight routed shards) | `scripts/slvt_share.py`, engine-route-5, shard-2d |
-| Shard utilization | 52% | 49.4% placed, 52.0% routed | shard-2d |
-| Channels between shards | at most 12 um | 11.83 um | engine-cts-2 |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M1 to M6, with M6 only over its macros; top routed on M2 to M7, and sign-off's routing check passes | shard-2d, engine-route-5 |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33% VSS, 0.29% VDD; top 1.14% VDD and 1.08% VSS, sign-off on the final database (estimates: typical-only SRAM power) | shard-2d, engine-route-5 |
-| No 256x64 macro | none anywhere | none in the trimmed kit, both levels' netlists, databases, GDS and the shard's views | `make no-256x64`, engine-route-5 |
-| Scan chains | every chain shifts | 37 of 37 chains shift on the top's final netlist with the routed shard | `scripts/scan_shift.py`, engine-route-5, shard-2c |
-| Shard size | 44,000 cells | 6,487 synthesized | shard-2c |
-| Top size | 32,000 cells | 29,646 synthesized, with 8 shard boxes | engine-cts-2 |
+| Target | Limit | Measured |
+|---|---|---|
+| Lookup latency, ingress to result | at most 10 cycles | 9 cycles (sign-off bench, `workload`) |
+| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876, and 1,823 when every lookup misses |
+| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.6 ps |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +19.4 ps; flat with both levels' parasitics +11.66 ps (+9.64 ps on the merged layout of the main build, run engine-merged-1) |
+| Host clock 2 ns | setup slack at least 0 | met in sign-off's setup check of both clocks (worst of all +19.4 ps) |
+| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF; top +5.5 ps at FF and +21.7 ps at SS; flat +5.50 ps at FF and +22.63 ps at SS in func mode, +14.6 ps in shift mode at SS |
+| Core insertion delay | at most 595 ps, skew 100 ps | 345.0 to 437.8 ps, skew 92.7 ps at SS; 224.2 to 290.6 ps, skew 66.3 ps at FF (flat, 18,424 flop and macro clock pins) |
+| Host insertion delay | at most 350 ps | 188.0 to 211.1 ps at SS; 115.0 to 129.5 ps at FF |
+| Port skew at the port registers | at most 45.45 ps (core), 100 ps (host) | 24.8 ps and 14.0 ps at SS |
+| Clock slew | at most 60 ps | 41.0 ps at TT |
+| SLVT share | at most 35% of instances | 9.9% of 113,567 cells |
+| Shard utilization | 52% | 52.0% routed |
+| Channels between shards | at most 12 um | 11.83 um |
+| Die area | shard 8,060 um2, top 112,600 um2 | 8,051 and 112,510 um2 (100.06 x 80.46 and 474.61 x 237.06 um) |
+| Cells | shard 13,000, top 32,000 | 6,487 and 31,595 synthesized; 8,649 and 44,375 placed and routed |
+| Layers | shard M1 to M6, top M1 to M7 | shard routed on M2 to M6, top on M2 to M7 |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33%; top 1.14% VDD and 1.08% VSS (estimates: typical-only SRAM power) |
+| Power on the workload bench at TT | none | 426.5 mW, of which 402.0 mW in the SRAMs (estimate) |
+| No 256x64 macro | none anywhere | none in the trimmed kit, both levels' netlists, databases, GDS and views, searched under both names |
+| Scan chains | every chain shifts | 37 of 37 chains shift on the final netlists |
+
+## Release 1.0
+
+Release 1.0 is commit e049659's build of run clean-1. `signoff run --release` gave SIGNOFF PASS on the shard (29 checks) and on the top (30 checks) on that run's databases; both are recorded in `runs/clean-1.rst`. Chip integration receives the hand-off folders below, the constraints and `scripts/trim_kit.py`.
+
+## Hand-off views
+
+`make views` builds both levels to GDS and writes each level's hand-off folder, `build/flow_shard/handoff/` and `build/flow_engine/handoff/`:
+
+| File | What it is |
+|---|---|
+| `LEVEL.gds` | the layout, with the shard's layout in place in the top's; the SRAM cell is empty and takes the memory release's layout |
+| `LEVEL.lef` | the abstract: pins with layer and edge, obstructions by layer, supply pins |
+| `LEVEL_slow.lib`, `_typical.lib`, `_fast.lib` | timing views at SS, TT and FF, each written in a session of its own from constraints without the clock's driving cell |
+| `LEVEL.v` | the final netlist with the scan chains |
+| `LEVEL_slow.spef`, `_typical.spef`, `_fast.spef` | the extracted parasitics (the kit has one set of extraction rules, so the three are equal) |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | the constraints of each mode |
+
+The LEF and Liberty views of both levels are committed under `views/`, and sign-off's `rebuilt` check holds them to the ones just built. `scripts/pin_table.py` writes the top's pin table in `doc/pin_table.rst` from the final DEF. How to place, power, clock and test the block is in `doc/integration.rst`.
 
 ## Using the repository
 
@@ -42,10 +68,12 @@ The tools are those of the `chip` machine: OpenROAD and OpenROAD-flow-scripts (`
 | `make kit` | writes the trimmed ASAP7 platform under `build/kit/asap7` and proves that no 256x64 macro is reachable |
 | `make place-shard`, `make place-engine` | synthesis, floorplan, power grid, scan and placement of each level |
 | `make shard`, `make cts-engine`, `make engine` | the shard to GDS with its views; the top to its clock trees; the top to GDS with its views |
-| `make views` | the hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the shard and the top, and the project's own checks below (hours) |
-| `make flat-timing`, `make slvt-share`, `make no-256x64` | flat timing with core and host insertion delay and skew, the SLVT share, and the search for a 256x64 macro (`make checks-bad` runs their bad inputs) |
+| `make views` | both levels to GDS and their hand-off folders |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on the shard and the top, and the project's own checks below (about five hours) |
+| `make flat-timing`, `make clock-insertion` | flat timing of the top with every shard copy, in both modes at SS and FF, with core and host insertion delay and skew; insertion and skew alone at SS and FF |
+| `make slvt-share`, `make no-256x64` | the SLVT share of the whole block, and the search for a 256x64 macro (`make checks-bad` runs their bad inputs) |
 | `make scan-shift-shard`, `make scan-shift` | the scan shift simulation through the shard's 4 chains and the top's 37 (`make scan-shift-bad` runs its bad input) |
+| `make check-floorplan` | utilization, channels, macro placement and scan targets of both placed levels |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make four-state` | the four-state reset check in Icarus: no control output of the engine is unknown after both resets (also in CI) |
 
@@ -55,6 +83,7 @@ The tools are those of the `chip` machine: OpenROAD and OpenROAD-flow-scripts (`
 
 - `doc/interface.rst`: the ports, formats, operations, ordering and resets, enough to verify from.
 - `doc/spec.rst`: the design, pipeline, floorplan, clock, power and test plans.
+- `doc/integration.rst`: outline, pins, power, clocks, resets, test and the trimmed kit, for chip integration.
 - `doc/design_review.rst`: the review findings with their fixes and covering runs.
 - `doc/models.rst`: what the protocol models check and leave out.
 - `runs/`: one record for each run that decided something.
