@@ -43,6 +43,8 @@ step engine-signoff verdict build/release/flow_engine.log signoff run signoff/fl
 
 # the project's own checks
 step flat-timing make flat-timing
+# flat timing again on the merged layout, whose extraction sees the top's wires over each shard
+step merged-timing make merged-timing
 step clock-insertion make clock-insertion
 step slvt-share make slvt-share
 step no-256x64 make no-256x64

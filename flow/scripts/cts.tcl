@@ -24,15 +24,90 @@ foreach inst [$block getInsts] {
 }
 puts "cts: clock pins of [dict size $macro_pins] SRAM pairs set aside"
 
+# Split the clock gates into groups of nearby registers
+# With one gate per register bank, the bank's own tree hung below a tree of gates, six cells below the clk pin, and
+# the tree builder padded every other branch to that depth. Each gate is cloned so that every copy drives at most
+# 16 registers from among them and takes the place of a leaf buffer. ICGx5 keeps the clock slew of a copy near that
+# of a leaf.
+proc split_sinks {sinks} {
+    if {[llength $sinks] <= 16} {
+        return [list $sinks]
+    }
+    set points {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}]
+    set second [lmap point [lrange $points $half end] {lindex $point 2}]
+    return [concat [split_sinks $first] [split_sinks $second]]
+}
+
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set clones 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    $gate swapMaster $gate_master
+    set index 0
+    foreach group [split_sinks $sinks] {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+
+        # Put the copy at the middle of its registers
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+detailed_placement
+puts "cts: [llength $gates] clock gates split into [expr {[llength $gates] + $clones}] copies of at most 16 registers"
+
 # Build the tree in LVT buffers
 # Dummy loads are left out, since the tree builder finds no layout for its dummy inverter in this kit (CTS-0118).
 # Clusters of 30 keep the clock slew under the 60 ps limit at the typical corner, where clusters of 40 reached 62 ps.
+# The gate copies count as macro sinks. Leaves of up to 8 copies within 40 um gave even branches, where the default
+# of 4 within 50 um gave 25 leaves on two unequal branches. Only the clk net is built, so each copy drives its
+# registers directly.
 clock_tree_synthesis \
+    -clk_nets [[[$block findBTerm clk] getNet] getName] \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 30 \
     -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 8 \
+    -macro_clustering_max_diameter 40 \
     -dont_use_dummy_load \
     -repair_clock_nets
 
