@@ -270,14 +270,18 @@ free_scan_enable
 
 # Raise the early leaves of the top's tree
 # The tree builder balances gated branches coarsely, so some leaves come 60 to 80 ps ahead of the latest. A
-# buffer after the driver of each leaf that is more than 60 ps ahead keeps the spread of the top's registers near
+# buffer after the driver of each leaf that is more than 40 ps ahead keeps the spread of the top's registers near
 # that figure. Nothing can make a late leaf earlier here, so the latest leaf sets the window.
+# With 60 ps and three rounds, the request registers of the far shards stayed about 55 ps ahead of the latest, and
+# the routed clock reached them earlier still: the one-cycle paths from the tracker to them missed setup by 43.6 ps
+# at global routing, where the request registers had 475 ps of setup slack to their shards and 61 ps of hold.
+# Each round adds one buffer, about 20 ps, so six rounds raise the earliest leaves by up to 120 ps.
 set trimmed 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   lassign [clock_arrivals] pin_late pin_early flop_min flop_max flop_mean
   set early {}
   dict for {net arrivals} $leaves {
-    if {[tcl::mathfunc::min {*}$arrivals] >= $flop_max - 60} continue
+    if {[tcl::mathfunc::min {*}$arrivals] >= $flop_max - 40} continue
 
     # Leave nets that also clock gates or buffers, since a later gate would move the registers behind it too
     set flops_only 1
@@ -290,7 +294,7 @@ for {set round 0} {$round < 3} {incr round} {
       lappend early $net
     }
   }
-  puts [format "cts: top flops %.1f to %.1f ps, %d leaves more than 60 ps ahead of the latest" \
+  puts [format "cts: top flops %.1f to %.1f ps, %d leaves more than 40 ps ahead of the latest" \
     $flop_min $flop_max [llength $early]]
   if {![llength $early]} break
   foreach net $early {
