@@ -37,7 +37,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
-OWN_MODELS = ("models/ICGx1_ASAP7_75t_L.sv", "models/fakeram7_128x64.sv")
+OWN_MODELS = ("models/ICGx1_ASAP7_75t_L.sv", "models/ICGx5_ASAP7_75t_L.sv", "models/fakeram7_128x64.sv")
 
 
 class CheckError(Exception):
