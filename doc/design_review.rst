@@ -216,13 +216,13 @@ Both levels were routed and signed off one run at a time before the block was bu
    * - R28
      - The block's core skew of 90.7 ps leaves less than 10 ps to its 100 ps limit, and the shard's own tree reaches 210.7 ps against its 200 ps share. Each shard clock gate drives its whole bank through a tree of its own, six cells deep, and latency balancing pads the ungated flops and SRAMs to that depth.
      - medium
-     - Clock gates cloned into copies of at most 16 registers, with the tree built on the clk net alone, took the routed shard to 138.8 to 160.8 ps (run shard-3). The top has not been rebuilt on it, so the block keeps the shard of run shard-2d and the row stays open.
-     - Run shard-3, ``make clock-insertion``.
+     - Clock gates cloned into copies of at most 16 registers, with the tree built on the clk net alone, took the routed shard to 138.8 to 160.8 ps (run shard-3). The block was rebuilt on it (run clean-2): flat core insertion 375.4 to 445.6 ps with 70.3 ps of skew at SS, and 241.2 to 292.0 ps with 50.8 ps at FF.
+     - Runs shard-3 and clean-2, ``make clock-insertion``.
    * - R29
      - The top's M6 wires over the shards couple to the shards' wires, and neither level's extraction sees it.
      - medium
-     - ``make merged-timing`` extracts the top's layout with every shard copy in place and times it flat. The top has 431 um of M6 over the shards, and the merged parasitics move flat slack by at most 2 ps.
-     - ``make merged-timing`` (run engine-merged-1).
+     - ``make merged-timing`` extracts the top's layout with every shard copy in place and times it flat, and ``make signoff`` runs it. The top has 431 um of M6 over the shards (run engine-merged-1), and the merged parasitics move flat slack by at most 2 ps (runs engine-merged-1 and clean-2).
+     - ``make merged-timing`` (runs engine-merged-1 and clean-2).
    * - R30
      - An ECO that pads or sizes rerouted the whole die and restarted on DRT-1231 at untouched pins.
      - medium
@@ -243,3 +243,18 @@ Both levels were routed and signed off one run at a time before the block was bu
      - medium
      - The search matches both names, and a bad case under the kit's name fails.
      - ``make no-256x64``, ``make checks-bad``.
+   * - R34
+     - On the shard with split clock gates, the top's global routing missed setup by 43.6 ps on the one-cycle paths from the tracker to the request registers of shards 3 and 7, which the routed clock reached about 55 ps ahead of the latest top register. The clock stage trimmed only leaves over 60 ps ahead, and stopped after three rounds with 20 leaves still over.
+     - medium
+     - The clock stage trims every leaf over 40 ps ahead, in up to six rounds. Global routing then read -25.1 ps, and the ECO's threshold swaps took the routed top to +19.6 ps.
+     - Sign-off of the top and ``make flat-timing`` (run clean-2).
+   * - R35
+     - The scan shift simulation had a model of ``ICGx1`` only, and the shard's gate copies are ``ICGx5``.
+     - low
+     - A model of ``ICGx5`` joins the simulation's own models. The check had failed on the missing model rather than skip the cell.
+     - ``make scan-shift-shard``, ``make scan-shift`` (run clean-2).
+   * - R36
+     - The ECO's log reads setup WNS -1299.7 ps after its hold swaps and before its sizing step (run clean-2; -1302.7 ps on run clean-1), though no path is that short of time: after ``swapMaster`` the swapped cells' nets are timed on stale parasitics until they are read again.
+     - low
+     - No fix. The stage's decisions after the hold swaps rest on those readings, so a repair there may act on a wrong figure; the reading after the sizing step and the final extraction agree (+19.6 ps). Listed as a weakness of the ECO.
+     - The top's final report and sign-off (run clean-2).

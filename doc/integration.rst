@@ -8,9 +8,9 @@ The GDS contains the cell ``fakeram7_128x64`` without layout, in 64 placements, 
 Outline and pins
 ----------------
 
-The outline is 474.606 x 237.06 um, 112,510 um2 (run clean-1, commit e049659). Each shard is 100.062 x 80.46 um (run shard-2d, commit b982a88).
+The outline is 474.606 x 237.06 um, 112,510 um2 (run clean-2, commit 3eb308f). Each shard is 100.062 x 80.46 um (run clean-2, commit 16f284a).
 
-The signal pins are listed below by edge, from the routed database (run clean-1, commit e049659). Positions are pin centres in um from the lower-left corner of the outline, x on the north and south edges and y on the west and east edges. The bits of one bus share a row as long as no two neighbouring bits lie more than 5 um apart. The tables are written by ``scripts/pin_table.py`` from the final DEF, so run it again rather than edit them.
+The signal pins are listed below by edge, from the routed database (run clean-2, commit 3eb308f). Positions are pin centres in um from the lower-left corner of the outline, x on the north and south edges and y on the west and east edges. The bits of one bus share a row as long as no two neighbouring bits lie more than 5 um apart. The tables are written by ``scripts/pin_table.py`` from the final DEF, so run it again rather than edit them.
 
 .. include:: pin_table.rst
 
@@ -60,11 +60,11 @@ The static drop limit of 2% per rail is shared between the levels, because their
 =================================  =====  ==========================================================
 Figure                             Limit  Result (estimate)
 =================================  =====  ==========================================================
-Static drop of the top, ``VDD``    1.5%   1.14% (run clean-1, commit e049659)
-Static drop of the top, ``VSS``    1.5%   1.08% (run clean-1, commit e049659)
-Static drop of a shard             0.5%   0.29% ``VDD``, 0.33% ``VSS`` (run shard-2d, commit b982a88)
+Static drop of the top, ``VDD``    1.5%   1.14% (run clean-2, commit 3eb308f)
+Static drop of the top, ``VSS``    1.5%   1.08% (run clean-2, commit 3eb308f)
+Static drop of a shard             0.5%   0.29% ``VDD``, 0.33% ``VSS`` (run clean-2, commit 16f284a)
 Static drop of the block           2%     1.43% ``VDD``, 1.41% ``VSS``, the sum of the rows above
-Power on the workload bench at TT         426.5 mW (run clean-1, commit e049659)
+Power on the workload bench at TT         428.4 mW (run clean-2, commit 3eb308f)
 =================================  =====  ==========================================================
 
 Clocks
@@ -72,13 +72,13 @@ Clocks
 
 ``clk`` (core, 909 ps) and ``host_clk`` (host DMA, 2 ns, asynchronous to ``clk``) enter on M7 at the centre of the north edge, with ``host_clk`` 2.048 um west of ``clk``. The core clock runs down the middle channel to the spine, where two hand-placed H-trees feed the eight shard clock pins and the top's registers. The host clock reaches only the host logic in the spine centre.
 
-You balance your clock tree against the insertion delays below. They were measured flat with the parasitics of both levels and 5% OCV, from each clock pin driven by a ``BUFx4_ASAP7_75t_L``, over 18,424 flop and macro clock pins of ``clk`` (64 of them macros) and 319 flop clock pins of ``host_clk`` (run clean-1, commit e049659).
+You balance your clock tree against the insertion delays below. They were measured flat with the parasitics of both levels and 5% OCV, from each clock pin driven by a ``BUFx4_ASAP7_75t_L``, over 18,424 flop and macro clock pins of ``clk`` (64 of them macros) and 319 flop clock pins of ``host_clk`` (run clean-2, build of commit 77eb7a6).
 
 ======  =================  ========  =======  =================
 Corner  ``clk``            Mean      Skew     ``host_clk``
 ======  =================  ========  =======  =================
-SS      345.0 to 437.8 ps  408.8 ps  92.7 ps  188.0 to 211.1 ps
-FF      224.2 to 290.6 ps  266.1 ps  66.3 ps  115.0 to 129.5 ps
+SS      375.4 to 445.6 ps  407.3 ps  70.3 ps  202.6 to 217.8 ps
+FF      241.2 to 292.0 ps  263.1 ps  50.8 ps  121.9 to 131.9 ps
 Limit   at most 595 ps               100 ps   at most 350 ps
 ======  =================  ========  =======  =================
 
@@ -178,7 +178,7 @@ Test
 
 The block has full scan with mux-D flops, 18,679 of them in 37 chains, stitched by location in the layout. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and every flop is on a chain. Shift both clocks at 100 MHz with ``scan_en`` at 1, and hold ``scan_en`` at 0 in functional mode. The clock gates are open while ``scan_en`` is 1, so gated registers shift too. The SRAM contents are not on any chain.
 
-The scan flop (SDFH) has only an inverted output, so each flop inverts the shifted data, and a chain's length decides whether ``scan_out`` shows its input true or inverted. The lengths were traced by ``make scan-shift`` on the final netlists (run clean-1, commit e049659), which then shifted a pattern through all 37 chains.
+The scan flop (SDFH) has only an inverted output, so each flop inverts the shifted data, and a chain's length decides whether ``scan_out`` shows its input true or inverted. The lengths were traced by ``make scan-shift`` on the final netlists (run clean-2, commit 3b5c729), which then shifted a pattern through all 37 chains.
 
 .. list-table::
    :header-rows: 1
@@ -232,5 +232,5 @@ What is open
 These items are open in the block that you receive. None of them changes a port, a pin or a budget.
 
 - Two mutants of the RTL survive the bench. One holds the promotion clock gate of the tracker open, and the other makes a shard write back sub-tables that did not change. Neither changes any port of either level in any cycle, but the power intent behind both (gated registers hold their value, and unchanged sub-tables are not written) is checked nowhere.
-- The clock tree inside the shard reaches its flops at 174.3 to 210.7 ps at SS, over its 200 ps share of the 595 ps insertion limit (run shard-2d, commit b982a88). The tree builder pads every branch to the deepest clock-gate subtree. The flat insertion delay of the whole block is within its limit.
-- The coupling between the top's M6 wires and the shard logic below them is in neither level's parasitics, because the shard is extracted alone and the top sees only its abstract. Flat timing with both SPEF files does not see it either.
+- The coupling between the top's M6 wires and the shard logic below them is in neither level's parasitics, because the shard is extracted alone and the top sees only its abstract. ``make merged-timing`` extracts the merged layout and times it flat: setup at SS moves from +11.14 to +9.65 ps and hold does not move (run clean-2).
+- The kit's DRC deck has run on 231 of the top's 1,152 windows of the final GDS, and on 471 of them over five draws on the previous build (run clean-1), all passing; no draw has covered half of the die.

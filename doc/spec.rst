@@ -260,7 +260,7 @@ Level              First estimate         Corrected plan        Locked ceiling  
 Whole block        about 190,000          about 83,500 cells    \-                64
 =================  =====================  ====================  ================  ==================
 
-The first estimates were written before any synthesis. The shard's was off by more than three times with the sizing parameter already at its largest value (four sub-tables), so the plan is corrected to the first synthesis count of each level, and the shard's ceiling to twice its 6,487 cells. The corrected plan for the whole block is eight shards and the top as synthesized. The estimate was corrected; no logic was added to reach it. After placement, the clock trees, hold buffers and repair, the routed block has 113,567 cells, 8,649 in each shard copy and 44,375 in the top (run clean-1, ``make slvt-share``, which counts every cell of the final netlists but taps and fill).
+The first estimates were written before any synthesis. The shard's was off by more than three times with the sizing parameter already at its largest value (four sub-tables), so the plan is corrected to the first synthesis count of each level, and the shard's ceiling to twice its 6,487 cells. The corrected plan for the whole block is eight shards and the top as synthesized. The estimate was corrected; no logic was added to reach it. After placement, the clock trees, hold buffers and repair, the routed block has 107,617 cells, 7,883 in each shard copy and 44,553 in the top (run clean-2, ``make slvt-share``, which counts every cell of the final netlists but taps and fill).
 
 ``SUBTABLES`` in ``flow_pkg`` stays at 4 unless the shard at 4 breaks a limit (the cell ceiling, 52% utilization with channels of at most 12 um, or timing). It is then 3, which gives 48 macros and 12,288 flows and leaves the throughput unchanged. The decision is taken from the first synthesis count, and the floorplan sizes are then derived again from it.
 
@@ -332,7 +332,9 @@ The core clock enters at the centre of the north edge. A buffer under the pin dr
 
 The shard root feeds a hand-placed H-tree. Its centre buffer sits at the middle of the spine, a branch buffer between each pair of shard columns, and a leaf buffer on the spine in each column, under the clock pins of that column's shards. Each leaf drives the clock pins of the shard above and the shard below it. Every level runs the same distance, so the eight shard pins see the clock within a few picoseconds of each other.
 
-The top's registers get a tree of their own from the second root. A second hand-placed H runs from a centre buffer on the spine, in three levels of equal wires, to eight taps along the spine, one in each eighth of the die's width, and each top register and clock gate hangs on its nearest tap. The tree builder then builds only the trees below the taps, below the clock gates and of the host clock, in LVT buffers with the clock wires estimated on M5. Given the whole die, it ended its trees on nets that carried up to 17 leaf buffers over 100 um and more, and 22 clock nets reached over 60 ps of slew at SS. Before the tree is built, each clock gate is cloned so that every copy drives at most 16 registers and sits among them. A gate that drives a whole register bank would otherwise see the clock a buffer tree ahead of its registers, which leaves its enable path about 100 ps short. After the tree is built, a buffer is put after the driver of each leaf net that is more than 60 ps ahead of the latest top register and clocks only registers. The top's root and the shard root are then balanced with buffers at the root of the earlier side until the mean arrival at the top's registers is within 10 ps of the shard pin plus the shard's own mean insertion delay. A clock gate whose enable still misses after the first timing repair gets a buffer ahead of its clock pin, as long as its registers stay inside the latest arrival. The routed trunk is slower than the M5 estimate, so the global-route stage measures the two sides again on the router's wires and puts buffers after the top's root until they are within 10 ps. Both hand-placed H-trees and the top's root carry a routing rule of double spacing, as the tree builder's own nets do. Without it the router sent the H's west branch over M2 and M3 through the crowded middle of the spine, and the west taps saw the clock up to 67 ps after the east ones.
+Inside each shard, the SRAMs' clock pins are taken off the clock before the tree is built and hung on the register tree after it, so that the memories are not clocked ahead of the flops. Each clock gate is cloned before the tree is built, so that every copy drives at most 16 registers, sits at their centroid and is sized to ``ICGx5``. The tree is then built on the clk net alone, and each copy stands where a leaf buffer would. With one gate for each register bank, the bank had a tree of its own below its gate, six cells below the clk pin, and latency balancing padded every other branch to that depth, which put the shard's tree at 174.3 to 210.7 ps at SS, over its share (run shard-2d).
+
+The top's registers get a tree of their own from the second root. A second hand-placed H runs from a centre buffer on the spine, in three levels of equal wires, to eight taps along the spine, one in each eighth of the die's width, and each top register and clock gate hangs on its nearest tap. The tree builder then builds only the trees below the taps, below the clock gates and of the host clock, in LVT buffers with the clock wires estimated on M5. Given the whole die, it ended its trees on nets that carried up to 17 leaf buffers over 100 um and more, and 22 clock nets reached over 60 ps of slew at SS. Before the tree is built, each clock gate is cloned so that every copy drives at most 16 registers and sits among them. A gate that drives a whole register bank would otherwise see the clock a buffer tree ahead of its registers, which leaves its enable path about 100 ps short. After the tree is built, a buffer is put after the driver of each leaf net that is more than 40 ps ahead of the latest top register and clocks only registers, in up to six rounds. With 60 ps and three rounds, the request registers of the far shards stayed about 55 ps ahead, and the one-cycle paths from the tracker to them missed setup at global routing. The top's root and the shard root are then balanced with buffers at the root of the earlier side until the mean arrival at the top's registers is within 10 ps of the shard pin plus the shard's own mean insertion delay. A clock gate whose enable still misses after the first timing repair gets a buffer ahead of its clock pin, as long as its registers stay inside the latest arrival. The routed trunk is slower than the M5 estimate, so the global-route stage measures the two sides again on the router's wires and puts buffers after the top's root until they are within 10 ps. Both hand-placed H-trees and the top's root carry a routing rule of double spacing, as the tree builder's own nets do. Without it the router sent the H's west branch over M2 and M3 through the crowded middle of the spine, and the west taps saw the clock up to 67 ps after the east ones.
 ===========================================================  ==========================
 Segment                                                      Budget at SS, with derates
 ===========================================================  ==========================

@@ -2,40 +2,41 @@
 
 The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chip SRAM and leaves cold ones in a host-memory table. Two ingress pipes each offer one 104-bit five-tuple key per cycle. The top (`flow_engine`) hashes each key once and sends it to one of eight identical hardened shard partitions (`flow_shard`), each a 4-way d-left table on eight 128x64 SRAM macros, 64 macros and 16,384 flows in all. Misses are read from the host, and evicted flows are written back to it, over a 128-bit DMA interface in its own 500 MHz clock domain. The block is built for ASAP7 at 1.1 GHz.
 
-![Routed top with its eight shards, run clean-1](runs/pictures/clean-1-small.png)
+![Routed top with its eight shards, run clean-2](runs/pictures/clean-2-small.png)
 
 ## Status
 
-The block is signed off. Run clean-1 built both levels from a clean checkout to GDS, and its sign-off gave SIGNOFF PASS on the shard (28 checks) and on the top (29 checks, the die-area goals included), on commit e049659. Every project script passed in the same run: flat timing in both modes at SS and FF, clock insertion and skew at SS and FF, the SLVT share, the 256x64 search, the scan shift through all 37 chains, the four-state reset check and the floorplan check. How the run's checkout moved from commit 2d8a96f through 643ed6c to e049659, before the stages that read the changed files, is in `runs/clean-1.rst`.
+The block is signed off on its current flow. Run clean-2 built both levels from a clean checkout to GDS, with the shard's clock gates split into copies of at most 16 registers (commit bb104a6) and the top's early clock leaves trimmed to within 40 ps of the latest (commit 77eb7a6, after the first top build on the split gates missed setup at global routing; the build went on in the same build folder). Its sign-off gave SIGNOFF PASS on the shard (28 checks, commit 16f284a) and on the top (29 checks, the die-area goals included, commit 3eb308f), both with `--record`. Every project check passed on the same build: flat timing in both modes at SS and FF, flat timing on the merged layout, clock insertion and skew at SS and FF, the SLVT share, the 256x64 search, the scan shift through all 37 chains (commit 3b5c729, which adds the model of the shard's `ICGx5` gate copies), the four-state reset check and the floorplan check. These steps of `make signoff` ran as separate commands side by side, not as one `make signoff`; run clean-1 (commit e049659, the shard of run shard-2d) is the last single `make signoff` on record. The details are in `runs/clean-2.rst`.
 
-Three items stay open in `signoff/pending`, none of which fails a check of the specification's limits: the shard's own clock tree reaches 210.7 ps against its 200 ps share of the insertion limit (a fix on the shard alone gives 160.8 ps, run shard-3, but the top has not been rebuilt on it), two mutant survivors that no bench check can reach, and the top-to-shard coupling, which `make merged-timing` measures but `make signoff` does not yet run.
+Two items stay open in `signoff/pending`, neither of which fails a check of the specification's limits: two mutant survivors that no bench check can reach, and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half.
 
 RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
 ## Targets
 
-Every figure comes from run clean-1, one `make signoff` from a clean checkout whose sign-off and checks ran on commit e049659 (record `runs/clean-1.rst`). Power and IR figures rest on the SRAM's typical-only view and are estimates.
+Every figure comes from run clean-2 (record `runs/clean-2.rst`): the build of commit 77eb7a6 from a clean checkout, the sign-off of commits 16f284a (shard) and 3eb308f (top), and the checks on the same build. Power and IR figures rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles (sign-off bench, `workload`) |
-| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876, and 1,823 when every lookup misses |
-| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +65.6 ps |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +19.4 ps; flat with both levels' parasitics +11.66 ps (+9.64 ps on the merged layout of the main build, run engine-merged-1) |
-| Host clock 2 ns | setup slack at least 0 | met in sign-off's setup check of both clocks (worst of all +19.4 ps) |
-| Hold at SS and FF | slack at least 0 | shard +13.3 ps at FF; top +5.5 ps at FF and +21.7 ps at SS; flat +5.50 ps at FF and +22.63 ps at SS in func mode, +14.6 ps in shift mode at SS |
-| Core insertion delay | at most 595 ps, skew 100 ps | 345.0 to 437.8 ps, skew 92.7 ps at SS; 224.2 to 290.6 ps, skew 66.3 ps at FF (flat, 18,424 flop and macro clock pins) |
-| Host insertion delay | at most 350 ps | 188.0 to 211.1 ps at SS; 115.0 to 129.5 ps at FF |
-| Port skew at the port registers | at most 45.45 ps (core), 100 ps (host) | 24.8 ps and 14.0 ps at SS |
-| Clock slew | at most 60 ps | 41.0 ps at TT |
-| SLVT share | at most 35% of instances | 9.9% of 113,567 cells |
-| Shard utilization | 52% | 52.0% routed |
+| Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (sign-off bench, `workload`) |
+| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +118.5 ps, to an output port (+210.3 ps between registers) |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +19.6 ps; flat with both levels' parasitics +11.14 ps, on the merged layout +9.65 ps |
+| Host clock 2 ns | setup slack at least 0 | met in sign-off's setup check of both clocks (worst of all +19.6 ps) |
+| Hold at SS and FF | slack at least 0 | shard +17.1 ps at FF; top +3.4 ps at FF and +18.5 ps at SS; flat +3.37 ps at FF and +18.45 ps at SS in both modes |
+| Core insertion delay | at most 595 ps, skew 100 ps | 375.4 to 445.6 ps, skew 70.3 ps at SS; 241.2 to 292.0 ps, skew 50.8 ps at FF (flat, 18,424 flop and macro clock pins) |
+| Shard's share of the insertion delay | at most 200 ps | 138.8 to 160.8 ps at SS (the shard's final report) |
+| Host insertion delay | at most 350 ps | 202.6 to 217.8 ps at SS |
+| Port skew at the port registers | at most 45.45 ps (core), 100 ps (host) | 27.3 ps and 8.9 ps at SS |
+| Clock slew | at most 60 ps | 47.7 ps at TT |
+| SLVT share | at most 35% of instances | 10.7% of 107,617 cells |
+| Shard utilization | 52% | 51.3% routed |
 | Channels between shards | at most 12 um | 11.83 um |
 | Die area | shard 8,060 um2, top 112,600 um2 | 8,051 and 112,510 um2 (100.06 x 80.46 and 474.61 x 237.06 um) |
-| Cells | shard 13,000, top 32,000 | 6,487 and 31,595 synthesized; 8,649 and 44,375 placed and routed |
+| Cells | shard 13,000, top 32,000 | 6,487 and 31,595 synthesized; 7,883 and 44,553 placed and routed |
 | Layers | shard M1 to M6, top M1 to M7 | shard routed on M2 to M6, top on M2 to M7 |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.33%; top 1.14% VDD and 1.08% VSS (estimates: typical-only SRAM power) |
-| Power on the workload bench at TT | none | 426.5 mW, of which 402.0 mW in the SRAMs (estimate) |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.29% VDD and 0.33% VSS; top 1.14% VDD and 1.08% VSS (estimates: typical-only SRAM power) |
+| Power on the workload bench at TT | none | 428.4 mW, of which the shards 50.4 mW each (estimate) |
 | No 256x64 macro | none anywhere | none in the trimmed kit, both levels' netlists, databases, GDS and views, searched under both names |
 | Scan chains | every chain shifts | 37 of 37 chains shift on the final netlists |
 
@@ -71,6 +72,7 @@ The tools are those of the `chip` machine: OpenROAD and OpenROAD-flow-scripts (`
 | `make views` | both levels to GDS and their hand-off folders |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on the shard and the top, and the project's own checks below (about five hours) |
 | `make flat-timing`, `make clock-insertion` | flat timing of the top with every shard copy, in both modes at SS and FF, with core and host insertion delay and skew; insertion and skew alone at SS and FF |
+| `make merged-timing` | flat timing on the merged layout: the top's final DEF with each shard copy's routed layout in place, extracted in one piece, so that the coupling between the top's wires and the shards' is in the parasitics |
 | `make slvt-share`, `make no-256x64` | the SLVT share of the whole block, and the search for a 256x64 macro (`make checks-bad` runs their bad inputs) |
 | `make scan-shift-shard`, `make scan-shift` | the scan shift simulation through the shard's 4 chains and the top's 37 (`make scan-shift-bad` runs its bad input) |
 | `make check-floorplan` | utilization, channels, macro placement and scan targets of both placed levels |
