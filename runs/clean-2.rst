@@ -138,10 +138,15 @@ Shard's own tree, final report  174.3 to 210.7 ps (run shard-2d)     138.8 to 16
 
 The top's own registers now set the whole window at both corners: every shard copy's flops lie between 389.5 and 429.6 ps at SS, inside the top's 375.4 to 445.6 ps.
 
+The release runs
+----------------
+
+On the same databases, with output folders of their own, after the sign-off runs: ``signoff run --release`` gave ``SIGNOFF PASS flow_shard: 29 passed`` and ``SIGNOFF PASS flow_engine: 30 passed``.
+
 DRC on further windows
 ----------------------
 
-Sign-off's own draw of the deck passed on 231 windows of this run's GDS (379,882 markers of stock rules, none of a failing rule). ``scripts/drc_windows.py`` places each drawn window on the deck's grid of 48 x 24 windows from the extent of its via shapes, and placed all 231 (the count on run clean-1 used the via shapes' centre alone and could not place four).
+Sign-off's own draw of the deck passed on 231 windows of this run's GDS (379,882 markers of stock rules, none of a failing rule). ``scripts/drc_windows.py`` places each drawn window on the deck's grid of 48 x 24 windows from the extent of its via shapes, and placed all 231 (the count on run clean-1 used the via shapes' centre alone and could not place four). The script fails on a folder without window clips, as it did on an empty one.
 
 Seeds 1 to 4 were started on this GDS with 2 jobs each, at the lowest priority beside the checks and the release runs. Seeds 3 and 4 were stopped at about 70 windows each to leave the machine to the release runs, and seeds 1 and 2 had not finished when the session's work had to land, so no seeded draw of this GDS is on record. The draws of run clean-1's GDS (471 of 1,152 windows over five draws) remain the widest coverage, short of half of the die; ``drc_coverage`` stays in ``signoff/pending``.
 

@@ -1,5 +1,8 @@
-# Count the 10 um windows that drc runs drew on a grid of ceil(W/10) x ceil(H/10) windows, from each window's via shapes
-# usage: drc_windows.py WIDTH HEIGHT DRC_FOLDER...
+# DRC coverage of the run records: which of the deck's windows each sign-off drc run drew
+# The deck checks a large die on a grid of ceil(W/10) x ceil(H/10) windows of 10 um. Each drawn window is placed on
+# that grid from the extent of its GDS clip's via shapes, each folder's windows go to windows.txt in it, and the
+# union over all folders is printed. A folder without window clips, or a clip without vias, fails the count.
+# usage: $PYTHON_EXE scripts/drc_windows.py WIDTH HEIGHT DRC_FOLDER...
 import sys, glob, os, math, klayout.db as db
 width, height = float(sys.argv[1]), float(sys.argv[2])
 cols, rows = math.ceil(width / 10), math.ceil(height / 10)
@@ -23,6 +26,8 @@ for out in sys.argv[3:]:
             continue
         c = box.center()
         drawn.add((round((c.x - 5) / px), round((c.y - 5) / py)))
+    if not drawn or missing:
+        sys.exit(f"{out}: {len(drawn)} windows placed, {missing} clips without vias; the count is incomplete")
     new = len(drawn - union)
     union |= drawn
     print(f"{out}: {len(drawn)} windows placed ({missing} without vias), {new} new, union {len(union)} of {cols * rows}")

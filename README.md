@@ -40,9 +40,9 @@ Every figure comes from run clean-2 (record `runs/clean-2.rst`): the build of co
 | No 256x64 macro | none anywhere | none in the trimmed kit, both levels' netlists, databases, GDS and views, searched under both names |
 | Scan chains | every chain shifts | 37 of 37 chains shift on the final netlists |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e049659's build of run clean-1. `signoff run --release` gave SIGNOFF PASS on the shard (29 checks) and on the top (30 checks) on that run's databases; both are recorded in `runs/clean-1.rst`. Chip integration receives the hand-off folders below, the constraints and `scripts/trim_kit.py`.
+Release 1.1 is the build of run clean-2, whose views are committed at commit 3eb308f. `signoff run --release` gave SIGNOFF PASS on the shard (29 checks) and on the top (30 checks) on that run's databases, each with an output folder of its own; both are recorded in `runs/clean-2.rst`. Release 1.0 was commit e049659's build of run clean-1, whose shard had the earlier clock tree. Chip integration receives the hand-off folders below, the constraints and `scripts/trim_kit.py`.
 
 ## Hand-off views
 
