@@ -49,6 +49,7 @@ module flow_engine
   logic                    spine_rst_n;
   logic                    east_rst_n;
   logic [SHARDS-1:0]       shard_rst_n;
+  logic                    queue_rst_n;
   logic                    ingress_enable;
 
   // Pipe heads
@@ -608,9 +609,12 @@ module flow_engine
   // Format records for the host
   engine_victim u_victim (
     .clk          (clk),
-    .rst_n        (spine_rst_n),
+    .rst_n        (queue_rst_n),
     .adm_valid    (adm_valid),
+    .adm_kind     (adm_kind),
     .adm_shard    (adm_hash[HASH_INDEX_LSB-1:0]),
+    .adm_fp       (adm_hash[HASH_BITS-1:HASH_FP_LSB]),
+    .rsp_valid    (rsp_valid),
     .vic_valid    (vic_valid),
     .vic_delete   (vic_delete),
     .vic_sub      (vic_sub),
@@ -662,6 +666,7 @@ module flow_engine
     .host_rst_n    (host_rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable),
+    .queue_rst_n   (queue_rst_n),
     .slot_free     (slot_free),
     .adm_valid     (adm_valid),
     .adm_kind      (adm_kind),

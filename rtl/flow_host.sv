@@ -9,6 +9,7 @@ module flow_host
   input  logic         host_rst_n,
   input  logic         scan_en,
   input  logic         read_enable,
+  output logic         queue_rst_n,
 
   // victim slots
   output logic         slot_free,
@@ -63,12 +64,14 @@ module flow_host
   localparam int BACKEND_LSB = 66;
   localparam int KIND_LSB = 124;
   localparam int KIND_BITS = 4;
+  localparam int EVICTED_FP_LSB = 78;
 
   // response fields
   localparam int FOUND_BIT = READ_TAG_BITS;
   localparam int RESPONSE_BITS = READ_TAG_BITS + 1 + BACKEND_BITS;
 
-  localparam int WORD_BITS = 2 + 2 + BACKEND_BITS + HASH_BITS + READ_TAG_BITS;
+  localparam int WORD_BITS = 2 + 2 + BACKEND_BITS + HASH_BITS + FP_BITS;
+  localparam logic [1:0] WORD_REPLACE = DMA_REPLACE[1:0];
 
   logic                     core_clear;
   logic [GEN_BITS-1:0]      generation;
@@ -79,6 +82,8 @@ module flow_host
   logic [READ_TAG_BITS-1:0] read_tag;
   logic [HASH_BITS-1:0]     read_hash;
   logic                     demote_valid;
+  logic [HASH_BITS-1:0]     demote_hash;
+  logic [1:0]               out_kind;
 
   logic                     send_valid;
   logic                     send_ready;
@@ -99,12 +104,16 @@ module flow_host
     .link       (host_ready),
     .core_clear (core_clear),
     .generation (generation),
+    .queue_rst_n (queue_rst_n),
     .host_run   (host_run),
     .host_clear (host_clear)
   );
 
   // Track host reads
-  assign demote_valid = record_valid && record[KIND_LSB +: KIND_BITS] == DMA_DEMOTE;
+  // Check demotions and replacements against the tracker by the evicted fingerprint
+  assign demote_valid = record_valid
+                     && (record[KIND_LSB +: KIND_BITS] == DMA_DEMOTE || record[KIND_LSB +: KIND_BITS] == DMA_REPLACE);
+  assign demote_hash = {record[EVICTED_FP_LSB +: FP_BITS], record[HASH_LSB +: HASH_FP_LSB]};
 
   host_tracker u_tracker (
     .clk              (clk),
@@ -122,7 +131,7 @@ module flow_host
     .cut_hash1        (cut_hash1),
     .demote_valid     (demote_valid),
     .demote_sub       (record[SUB_LSB +: 2]),
-    .demote_hash      (record[HASH_LSB +: HASH_BITS]),
+    .demote_hash      (demote_hash),
     .look_valid       (look_valid),
     .look_hash0       (look_hash0),
     .look_hash1       (look_hash1),
@@ -141,9 +150,10 @@ module flow_host
   );
 
   // Queue records and read requests
+  // The queue keeps its records through a reset of either domain alone, so that none is lost before the host takes it.
   host_out_queue u_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (queue_rst_n),
     .scan_en        (scan_en),
     .link           (host_ready),
     .adm_valid      (adm_valid),
@@ -153,6 +163,7 @@ module flow_host
     .record_hash    (record[HASH_LSB +: HASH_BITS]),
     .record_sub     (record[SUB_LSB +: 2]),
     .record_backend (record[BACKEND_LSB +: BACKEND_BITS]),
+    .record_fp      (record[EVICTED_FP_LSB +: FP_BITS]),
     .slot_free      (slot_free),
     .read_valid     (|read_started),
     .read_tag       (read_tag),
@@ -186,17 +197,21 @@ module flow_host
   );
 
   // Clear the fields that the record kind does not use
-  assign out_is_read = out_word[WORD_BITS - 2 +: 2] == DMA_READ[1:0];
+  assign out_kind = out_word[WORD_BITS - 2 +: 2];
+  assign out_is_read = out_kind == DMA_READ[1:0];
 
   always_comb begin
     dma_out_data = '0;
-    dma_out_data[HASH_LSB +: HASH_BITS] = out_word[READ_TAG_BITS +: HASH_BITS];
-    dma_out_data[KIND_LSB +: 2] = out_word[WORD_BITS - 2 +: 2];
+    dma_out_data[HASH_LSB +: HASH_BITS] = out_word[FP_BITS +: HASH_BITS];
+    dma_out_data[KIND_LSB +: KIND_BITS] = out_kind == WORD_REPLACE ? DMA_REPLACE : KIND_BITS'(out_kind);
     if (out_is_read) begin
       dma_out_data[TAG_LSB +: READ_TAG_BITS] = out_word[0 +: READ_TAG_BITS];
     end else begin
-      dma_out_data[BACKEND_LSB +: BACKEND_BITS] = out_word[READ_TAG_BITS + HASH_BITS +: BACKEND_BITS];
-      dma_out_data[SUB_LSB +: 2] = out_word[READ_TAG_BITS + HASH_BITS + BACKEND_BITS +: 2];
+      dma_out_data[BACKEND_LSB +: BACKEND_BITS] = out_word[FP_BITS + HASH_BITS +: BACKEND_BITS];
+      dma_out_data[SUB_LSB +: 2] = out_word[FP_BITS + HASH_BITS + BACKEND_BITS +: 2];
+    end
+    if (out_kind == WORD_REPLACE) begin
+      dma_out_data[EVICTED_FP_LSB +: FP_BITS] = out_word[0 +: FP_BITS];
     end
   end
 

@@ -57,6 +57,7 @@ package flow_pkg;
   localparam logic [3:0] DMA_READ = 4'd1;
   localparam logic [3:0] DMA_DEMOTE = 4'd2;
   localparam logic [3:0] DMA_DELETE = 4'd3;
+  localparam logic [3:0] DMA_REPLACE = 4'd4;
 
   // tracker and queues
   localparam int TRACKER_ENTRIES = 16;

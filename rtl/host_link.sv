@@ -12,6 +12,7 @@ module host_link
   output logic                link,
   output logic                core_clear,
   output logic [GEN_BITS-1:0] generation,
+  output logic                queue_rst_n,
 
   // host domain
   output logic                host_run,
@@ -122,6 +123,11 @@ module host_link
     end else if (core_reset_start || host_reset_start) begin
       generation <= generation + GEN_BITS'(1);
     end
+  end
+
+  // Clear the outbound queue only at a joint reset
+  always_ff @(posedge clk) begin
+    queue_rst_n <= !both_reset;
   end
 
 endmodule

@@ -3,7 +3,7 @@
 module host_out_queue
   import flow_pkg::*;
 #(
-  localparam int WORD_BITS = 2 + 2 + BACKEND_BITS + HASH_BITS + READ_TAG_BITS
+  localparam int WORD_BITS = 2 + 2 + BACKEND_BITS + HASH_BITS + FP_BITS
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -18,6 +18,7 @@ module host_out_queue
   input  logic [HASH_BITS-1:0]     record_hash,
   input  logic [1:0]               record_sub,
   input  logic [BACKEND_BITS-1:0]  record_backend,
+  input  logic [FP_BITS-1:0]       record_fp,
   output logic                     slot_free,
 
   // read requests
@@ -39,7 +40,7 @@ module host_out_queue
   localparam int COUNT_BITS = 5;
   localparam int READ_SLOTS = OUT_QUEUE_ENTRIES - VICTIM_SLOTS;
   localparam int TAG_LSB = 0;
-  localparam int HASH_LSB = TAG_LSB + READ_TAG_BITS;
+  localparam int HASH_LSB = TAG_LSB + FP_BITS;
   localparam int BACKEND_LSB = HASH_LSB + HASH_BITS;
   localparam int SUB_LSB = BACKEND_LSB + BACKEND_BITS;
   localparam int KIND_LSB = SUB_LSB + 2;
@@ -53,6 +54,7 @@ module host_out_queue
   logic [HASH_BITS-1:0]              staged_record_hash;
   logic [1:0]                        staged_record_sub;
   logic [BACKEND_BITS-1:0]           staged_record_backend;
+  logic [FP_BITS-1:0]                staged_record_fp;
 
   logic [POINTER_BITS-1:0]           head;
   logic [POINTER_BITS-1:0]           send;
@@ -62,8 +64,11 @@ module host_out_queue
   logic                              second_valid;
   logic [1:0]                        first_kind;
   logic [HASH_BITS-1:0]              first_hash;
+  logic [FP_BITS-1:0]                first_tag;
+  logic [FP_BITS-1:0]                read_word_tag;
   logic [1:0]                        bank_kind [2];
   logic [HASH_BITS-1:0]              bank_hash [2];
+  logic [FP_BITS-1:0]                bank_tag [2];
   logic [WORD_BITS-1:0]              entry_word [ENTRIES];
   logic [WORD_BITS-1:0]              send_word;
   logic                              head_is_read;
@@ -104,6 +109,7 @@ module host_out_queue
     staged_record_hash <= record_hash;
     staged_record_sub <= record_sub;
     staged_record_backend <= record_backend;
+    staged_record_fp <= record_fp;
   end
 
   // Write the staged record, then the read
@@ -112,12 +118,16 @@ module host_out_queue
   assign second_valid = staged_valid && staged_record_valid;
   assign first_kind = staged_record_valid ? staged_record_kind : KIND_READ;
   assign first_hash = staged_record_valid ? staged_record_hash : staged_hash;
+  assign read_word_tag = FP_BITS'(staged_tag);
+  assign first_tag = staged_record_valid ? staged_record_fp : read_word_tag;
 
   // Steer the two writes by the parity of the tail, as they always land in entries of opposite parity
   assign bank_kind[0] = tail[0] ? KIND_READ : first_kind;
   assign bank_hash[0] = tail[0] ? staged_hash : first_hash;
   assign bank_kind[1] = tail[0] ? first_kind : KIND_READ;
   assign bank_hash[1] = tail[0] ? first_hash : staged_hash;
+  assign bank_tag[0] = tail[0] ? read_word_tag : first_tag;
+  assign bank_tag[1] = tail[0] ? first_tag : read_word_tag;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic                 write;
@@ -139,7 +149,7 @@ module host_out_queue
       word[SUB_LSB +: 2] <= staged_record_sub;
       word[BACKEND_LSB +: BACKEND_BITS] <= staged_record_backend;
       word[HASH_LSB +: HASH_BITS] <= bank_hash[entry % 2];
-      word[TAG_LSB +: READ_TAG_BITS] <= staged_tag;
+      word[TAG_LSB +: FP_BITS] <= bank_tag[entry % 2];
     end
 
     assign entry_word[entry] = word;
