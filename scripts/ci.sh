@@ -39,9 +39,9 @@ step kit make kit
 
 # function of both levels
 step engine-function verdict build/ci/engine-function.log \
-  signoff run signoff/flow_engine.toml --only lock,design,bench,mutants --out build/ci/engine-function -j 8
+  signoff run signoff/flow_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/engine-function -j 8
 step shard-function verdict build/ci/shard-function.log \
-  signoff run signoff/flow_shard.toml --only lock,design,bench,mutants --out build/ci/shard-function -j 8
+  signoff run signoff/flow_shard.toml --only lock,design,bench,coverage,mutants --out build/ci/shard-function -j 8
 
 # shard through global placement
 step shard-place make place-shard-global
