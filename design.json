@@ -16,7 +16,8 @@
             "files": ["tb/flow_tb_pkg.sv", "tb/flow_scoreboard.sv", "tb/flow_host_model.sv", "tb/flow_engine_tb.sv"],
             "inc": [], "data": ["tests/cases/serial.hex"], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=allmiss", "+test=bucket", "+test=tracker", "+test=demote2",
-                         "+test=dmastall", "+test=corereset", "+test=hostreset", "+test=epochs", "+test=config", "+test=cases"]},
+                         "+test=dmastall", "+test=corereset", "+test=hostreset", "+test=epochs", "+test=config", "+test=cases",
+                         "+test=resetstale,resettraffic"]},
   "spec": "doc/spec.rst",
   "model": "model/flow_model.py",
   "macros": ["fakeram7_128x64", "flow_shard"],

@@ -17,7 +17,7 @@ FORM_DELAY = 6
 
 LOOKUP, INSERT, DELETE, CONFIG = 0, 1, 2, 3
 STATUS_NONE, STATUS_READ, STATUS_EVICTED = 0, 1, 2
-RECORD_READ, RECORD_DEMOTE, RECORD_DELETE = 1, 2, 3
+RECORD_READ, RECORD_DEMOTE, RECORD_DELETE, RECORD_REPLACE = 1, 2, 3, 4
 CFG_EPOCH, CFG_CONTROL = 0x00, 0x01
 
 
@@ -122,12 +122,23 @@ def delete_record(flow_hash):
     return (RECORD_DELETE << 124) | (flow_hash << 12)
 
 
+def replacement_record(flow_hash, sub, backend, fp):
+    return (RECORD_REPLACE << 124) | (fp << 78) | (backend << 66) | (sub << 64) | (flow_hash << 12)
+
+
 def record_kind(record):
     return record >> 124
 
 
 def record_hash(record):
     return record >> 12 & ((1 << HASH_BITS) - 1)
+
+
+def record_evicted_fp(record):
+    # the evicted entry's fingerprint, from a demotion's hash or a replacement's own field
+    if record_kind(record) == RECORD_REPLACE:
+        return record >> 78 & FP_MASK
+    return fp_of(record_hash(record))
 
 
 class Result:
@@ -168,9 +179,9 @@ class Engine:
         self.epoch = EPOCH_MIN
         self.tracker = [None] * TRACKER_ENTRIES
         self.forming = []
-        self.records = []
 
     def reset_core(self):
+        # the outbound queue keeps its records through a core reset alone
         self.clear_core()
         self.generation = (self.generation + 1) & 0xFF
 
@@ -180,6 +191,7 @@ class Engine:
 
     def reset_both(self):
         self.clear_core()
+        self.records = []
         self.generation = 0
 
     # Table functions
@@ -198,7 +210,7 @@ class Engine:
                 return sub, index, slot, entry
         return None
 
-    def place(self, flow_hash, backend, cycle):
+    def place(self, flow_hash, backend, cycle, insert=False):
         # fewest valid entries first, lowest sub-table on ties
         shard = shard_of(flow_hash)
         best = None
@@ -213,6 +225,8 @@ class Engine:
             bucket = self.table[shard][sub][index]
             slot = 0 if not entry_valid(bucket[0]) else 1
             bucket[slot] = new_entry
+            if insert:
+                self.emit(cycle, 0, delete_record(flow_hash))
             return False
 
         # evict the oldest candidate, first in candidate order on ties
@@ -222,7 +236,10 @@ class Engine:
                 victim = (sub, index, slot, entry)
         sub, index, slot, entry = victim
         self.table[shard][sub][index][slot] = new_entry
-        self.emit(cycle, 0, demotion_record(shard, sub, index, entry_fp(entry), entry_backend(entry)))
+        if insert:
+            self.emit(cycle, 0, replacement_record(flow_hash, sub, entry_backend(entry), entry_fp(entry)))
+        else:
+            self.emit(cycle, 0, demotion_record(shard, sub, index, entry_fp(entry), entry_backend(entry)))
         self.mark_demotion(shard, sub, index, entry_fp(entry))
         return True
 
@@ -272,8 +289,9 @@ class Engine:
             if match:
                 sub, index, slot, entry = match
                 self.table[shard][sub][index][slot] = make_entry(fp_of(flow_hash), backend)
+                self.emit(cycle, 0, delete_record(flow_hash))
                 return Result(hit, old_backend)
-            evicted = self.place(flow_hash, backend, cycle)
+            evicted = self.place(flow_hash, backend, cycle, insert=True)
             return Result(0, 0, STATUS_EVICTED if evicted else STATUS_NONE)
         if op == DELETE:
             if match:
@@ -376,9 +394,15 @@ class HostMemory:
             backend = record >> 66 & BACKEND_MASK
             self.filings += 1
             self.flows[(shard, sub, index_of(flow_hash, sub), fp)] = (self.filings, backend)
-        elif kind == RECORD_DELETE:
+        elif kind in (RECORD_DELETE, RECORD_REPLACE):
             for sub in range(SUBTABLES):
                 self.flows.pop((shard, sub, index_of(flow_hash, sub), fp), None)
+        if kind == RECORD_REPLACE:
+            # the evicted entry is filed under the inserted flow's bucket of its sub-table
+            sub = record >> 64 & 0x3
+            backend = record >> 66 & BACKEND_MASK
+            self.filings += 1
+            self.flows[(shard, sub, index_of(flow_hash, sub), record_evicted_fp(record))] = (self.filings, backend)
 
     def answer(self, flow_hash):
         # the copy filed last wins, since a flow demoted twice leaves two copies

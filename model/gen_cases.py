@@ -180,10 +180,16 @@ class CaseWriter:
             outcomes.append((branch, engine, by_request, engine.take_records()))
         branch, engine, results, records = outcomes[0]
         group = set()
+        unordered = set()
         for other in outcomes[1:]:
             if other[3] != records:
-                raise RuntimeError("records depend on the arbiter's choice")
+                # records that only change places are matched as a set, if the host ends the same
+                if sorted(other[3]) != sorted(records) or self.host_after(other[3]) != self.host_after(records):
+                    raise RuntimeError("records depend on the arbiter's choice")
+                unordered |= {position for position in range(len(records)) if other[3][position] != records[position]}
             group |= {number for number in range(len(requests)) if other[2][number] != results[number]}
+        if unordered:
+            unordered = set(range(min(unordered), max(unordered) + 1))
         if group:
             # results that only swap between two requests are matched in admission order
             for option in outcomes:
@@ -204,7 +210,7 @@ class CaseWriter:
             body |= (result.hit << 97) | (result.backend << 85) | (result.status << 83)
             body |= (min(latencies) << 75) | (max(latencies) << 67)
             self.line(KIND_REQUEST, body)
-        self.deliver(records)
+        self.deliver(records, unordered)
 
         # host responses and what their promotions send back
         for response in responses:
@@ -218,10 +224,17 @@ class CaseWriter:
         self.last_results = results
         return results
 
-    def deliver(self, records):
+    def host_after(self, records):
+        host = copy.deepcopy(self.host)
         for record in records:
+            host.apply(record)
+        return host.flows
+
+    def deliver(self, records, unordered=()):
+        for position, record in enumerate(records):
             is_read = 1 if fm.record_kind(record) == fm.RECORD_READ else 0
-            self.line(KIND_RECORD, (is_read << 240) | record)
+            in_set = 1 if position in unordered else 0
+            self.line(KIND_RECORD, (in_set << 241) | (is_read << 240) | record)
             self.host.apply(record)
 
     def respond(self, key=None, flow_hash=None, found=None, backend=None, generation_offset=0):
@@ -655,9 +668,12 @@ def check_aging(writer):
     if fm.entry_age(engine.table[shard][0][indices[0]][0]) != fm.AGE_MAX:
         raise RuntimeError("age does not saturate")
     engine.sweep()
+    engine.take_records()
     engine.admit(0, fm.INSERT, flows[8], 1)
     record = engine.take_records()[0]
-    if fm.fp_of(fm.record_hash(record)) != fm.fp_of(fm.hash_key(flows[0])):
+    if fm.record_kind(record) != fm.RECORD_REPLACE:
+        raise RuntimeError("evicting insert sent no replacement record")
+    if fm.record_evicted_fp(record) != fm.fp_of(fm.hash_key(flows[0])):
         raise RuntimeError("eviction did not take the oldest entry")
 
 

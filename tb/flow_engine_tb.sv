@@ -531,6 +531,7 @@ module flow_engine_tb;
     int pipes [$];
     logic [255:0] expects [$];
     logic [255:0] group [$];
+    logic [255:0] record_set [$];
     longint start;
     longint settle_until;
     record_t response;
@@ -661,20 +662,38 @@ module flow_engine_tb;
           u_host.force_response(response);
           continue;
         end
-        begin
-          longint wait_start;
-          wait_start = cycle;
-          while (dma_log.size() == 0 && cycle < wait_start + 3000) @(posedge clk);
+
+        // records whose order the arbiter decides are matched as a set
+        record_set.delete();
+        record_set.push_back(word);
+        while (word[241] && int'(vectors[line][255:248]) == 8'h02 && vectors[line][241]) begin
+          record_set.push_back(vectors[line]);
+          line++;
         end
-        if (dma_log.size() == 0) begin
-          report_error($sformatf("step %0d: record not sent: %s", steps, record_text(word[127:0])));
-          continue;
+        /*verilator unroll_disable*/
+        repeat (record_set.size()) begin
+          int found;
+          begin
+            longint wait_start;
+            wait_start = cycle;
+            while (dma_log.size() == 0 && cycle < wait_start + 3000) @(posedge clk);
+          end
+          if (dma_log.size() == 0) begin
+            report_error($sformatf("step %0d: record not sent: %s", steps, record_text(record_set[0][127:0])));
+            break;
+          end
+          record = dma_log.pop_front();
+          found = -1;
+          foreach (record_set[member]) begin
+            if (found < 0 && (record_set[member][240] ? record[127:12] === record_set[member][127:12] :
+                                                        record === record_set[member][127:0]))
+              found = member;
+          end
+          if (found < 0)
+            report_error($sformatf("step %0d: record %s, model %s", steps, record_text(record),
+                                   record_text(record_set[0][127:0])));
+          else record_set.delete(found);
         end
-        record = dma_log.pop_front();
-        if (word[240]) record[3:0] = word[3:0];
-        if (word[240] ? record[127:12] !== word[127:12] : record !== word[127:0])
-          report_error($sformatf("step %0d: record %s, model %s", steps, record_text(record),
-                                 record_text(word[127:0])));
       end
 
       // wait out the settle time, in which nothing more may come out
@@ -1078,8 +1097,8 @@ module flow_engine_tb;
     $display("%0d reads, %0d promotions", u_scoreboard.reads_started, u_scoreboard.promotions_applied);
   endtask
 
-  // Waits for the demotion of a flow on dma_out and returns it, or 0
-  task automatic wait_demotion(hash_t flow_hash, string step, output record_t record);
+  // Waits for a record other than a read that carries this hash on dma_out and returns it, or 0
+  task automatic wait_record(hash_t flow_hash, string step, output record_t record);
     longint start;
     bit seen;
     start = cycle;
@@ -1087,15 +1106,24 @@ module flow_engine_tb;
     record = '0;
     while (!seen && cycle < start + 2000) begin
       foreach (dma_log[position]) begin
-        if (!seen && dma_log[position][127:124] == DMA_DEMOTE && dma_log[position][14:12] == flow_hash[2:0] &&
-            dma_log[position][62:47] == fp_of(flow_hash)) begin
+        if (!seen && dma_log[position][127:124] != DMA_READ && dma_log[position][62:12] == flow_hash) begin
           record = dma_log[position];
           seen = 1;
         end
       end
       if (!seen) @(posedge clk);
     end
-    if (!seen) report_error($sformatf("%s: no demotion of %013x reached the host", step, flow_hash));
+    if (!seen) report_error($sformatf("%s: no record of %013x reached the host", step, flow_hash));
+  endtask
+
+  // Waits until the host has taken and answered every read that the queue still held
+  task automatic wait_reads_answered(int limit);
+    longint start;
+    start = cycle;
+    while (cycle < start + limit && (u_scoreboard.reads_expected() > 0 || !u_host.quiet())) @(posedge clk);
+    if (cycle >= start + limit)
+      report_error($sformatf("reads still unanswered after %0d cycles (%0d queued, %0d at the host)", limit,
+                             u_scoreboard.reads_expected(), u_host.pending_reads()));
   endtask
 
   // Waits for the host's response to the read of a flow and returns it, or 0
@@ -1127,9 +1155,10 @@ module flow_engine_tb;
     if (!seen) report_error($sformatf("%s: no response to a read of %013x", step, flow_hash));
   endtask
 
-  // Flow F is demoted from sub-table 0 with backend B1, promoted into sub-table 2, given B2 and
-  // demoted from there after one aging sweep. Ages are equal until the sweep, and an eviction
-  // then takes sub-table 0 slot 0, so only the sweep lets the second demotion leave sub-table 2.
+  // Flow F is evicted from sub-table 0 with backend B1, promoted into sub-table 2, given B2 and
+  // evicted from there after one aging sweep. Ages are equal until the sweep, and an eviction
+  // then takes sub-table 0 slot 0, so only the sweep lets the second eviction leave sub-table 2.
+  // Writing B2 removes the host's copy of B1, so only the copy of B2 can come back.
   task automatic test_demote2();
     localparam int SHARD = 6;
     localparam logic [BACKEND_BITS-1:0] FIRST_BACKEND = 12'h1b1;
@@ -1174,14 +1203,16 @@ module flow_engine_tb;
     end
 
     // evict F with member 7, which takes sub-table 0 slot 0
-    $display("first demotion: member 7 evicts F");
+    $display("first eviction: member 7 evicts F");
     dma_log.delete();
     request_now(1, ING_INSERT, members[7], member_backends[7], hit, backend, status);
     check(status == STATUS_EVICTED, $sformatf("insert into the full set gave status %0d, not an eviction", status));
-    wait_demotion(flow_hash, "first demotion", record);
+    member_hash = hash_key(members[7]);
+    wait_record(member_hash, "first eviction", record);
     first_sub = int'(record[65:64]);
-    check(record === demotion_record(SHARD, 0, index_of(flow_hash, 0), fp_of(flow_hash), FIRST_BACKEND),
-          $sformatf("first demotion: %s, expected sub-table 0 backend %03x", record_text(record), FIRST_BACKEND));
+    check(record == '0 || record === replacement_record(member_hash, 0, FIRST_BACKEND, fp_of(flow_hash)),
+          $sformatf("first eviction: %s, expected a replacement of sub-table 0 backend %03x", record_text(record),
+                    FIRST_BACKEND));
 
     // free sub-table 2 slot 0, so that the promotion lands in the emptiest bucket
     $display("lookup of F after member 1 leaves sub-table 2: the host answers and F is promoted");
@@ -1196,11 +1227,17 @@ module flow_engine_tb;
     wait_idle(3000);
     expect_lookup(0, flow, 1, FIRST_BACKEND, STATUS_NONE, "F promoted");
 
-    // rewrite F in place with the second backend
+    // rewrite F in place with the second backend, which removes the host's copy
     $display("F written again with backend %03x", SECOND_BACKEND);
+    dma_log.delete();
     request_now(1, ING_INSERT, flow, SECOND_BACKEND, hit, backend, status);
     check({hit, backend, status} === {1'b1, FIRST_BACKEND, STATUS_NONE},
           $sformatf("insert of F with %03x gave hit %0d backend %03x status %0d", SECOND_BACKEND, hit, backend, status));
+    wait_record(flow_hash, "rewrite of F", record);
+    check(record == '0 || record === delete_record(flow_hash),
+          $sformatf("rewrite of F: %s, expected its delete record", record_text(record)));
+    wait_cycles(20);
+    check(!u_host.holds(flow_hash), "rewrite of F left the host's copy of the first backend");
 
     // age every entry of the set to 1
     $display("waiting for the aging sweep at cycle %0d", boundary);
@@ -1208,7 +1245,7 @@ module flow_engine_tb;
     u_scoreboard.sweep_now();
 
     // write sub-tables 0 and 1 again, which leaves F in sub-table 2 slot 0 first among the oldest
-    $display("second demotion: sub-tables 0 and 1 written again, member 8 evicts F");
+    $display("second eviction: sub-tables 0 and 1 written again, member 8 evicts F");
     request_now(0, ING_INSERT, members[7], member_backends[7], hit, backend, status);
     request_now(1, ING_INSERT, members[3], member_backends[3], hit, backend, status);
     request_now(0, ING_INSERT, members[0], member_backends[0], hit, backend, status);
@@ -1216,29 +1253,30 @@ module flow_engine_tb;
     dma_log.delete();
     request_now(0, ING_INSERT, members[8], member_backends[8], hit, backend, status);
     check(status == STATUS_EVICTED, $sformatf("insert into the aged set gave status %0d, not an eviction", status));
-    wait_demotion(flow_hash, "second demotion", record);
+    member_hash = hash_key(members[8]);
+    wait_record(member_hash, "second eviction", record);
     second_sub = int'(record[65:64]);
-    check(record === demotion_record(SHARD, 2, index_of(flow_hash, 2), fp_of(flow_hash), SECOND_BACKEND),
-          $sformatf("second demotion: %s, expected sub-table 2 backend %03x", record_text(record), SECOND_BACKEND));
-    check(second_sub != first_sub, $sformatf("both demotions of F left sub-table %0d", first_sub));
-    $display("F demoted from sub-table %0d, then from sub-table %0d", first_sub, second_sub);
+    check(record == '0 || record === replacement_record(member_hash, 2, SECOND_BACKEND, fp_of(flow_hash)),
+          $sformatf("second eviction: %s, expected a replacement of sub-table 2 backend %03x", record_text(record),
+                    SECOND_BACKEND));
+    check(second_sub != first_sub, $sformatf("both evictions of F left sub-table %0d", first_sub));
+    $display("F evicted from sub-table %0d, then from sub-table %0d", first_sub, second_sub);
 
-    // look F up again: the copy filed last must come back
-    $display("lookup of F after the second demotion");
+    // look F up again: only the copy of the second backend is left
+    $display("lookup of F after the second eviction");
     dma_log.delete();
     answer_log.delete();
-    expect_lookup(0, flow, 0, 0, STATUS_READ, "lookup after the second demotion");
+    expect_lookup(0, flow, 0, 0, STATUS_READ, "lookup after the second eviction");
     wait_answer(flow_hash, "second promotion", response);
     check(response[12] === 1'b1 && response[24:13] === SECOND_BACKEND,
-          $sformatf("second promotion: host answered found %0d backend %03x, the copy filed last holds %03x",
+          $sformatf("second promotion: host answered found %0d backend %03x, its only copy holds %03x",
                     response[12], response[24:13], SECOND_BACKEND));
     wait_idle(3000);
-    expect_lookup(1, flow, 1, SECOND_BACKEND, STATUS_NONE, "F promoted from the copy filed last");
+    expect_lookup(1, flow, 1, SECOND_BACKEND, STATUS_NONE, "F promoted from the second copy");
 
-    // the host keeps both copies
+    // the host keeps the second copy alone
     place = u_host.location(SHARD, first_sub, index_of(flow_hash, first_sub), fp_of(flow_hash));
-    check(u_host.flows.exists(place) && u_host.flows[place] === FIRST_BACKEND,
-          $sformatf("host copy in sub-table %0d lost or changed", first_sub));
+    check(!u_host.flows.exists(place), $sformatf("host copy in sub-table %0d outlived the rewrite of F", first_sub));
     place = u_host.location(SHARD, second_sub, index_of(flow_hash, second_sub), fp_of(flow_hash));
     check(u_host.flows.exists(place) && u_host.flows[place] === SECOND_BACKEND,
           $sformatf("host copy in sub-table %0d lost or changed", second_sub));
@@ -1360,6 +1398,7 @@ module flow_engine_tb;
             $sformatf("first requests after the core reset not taken in the first ready cycle (%0d/%0d, %0d/%0d)",
                       first_handshake[0], first_ready[0], first_handshake[1], first_ready[1]));
       wait_cycles(600);
+      wait_reads_answered(3000);
       config_write(0, CFG_CONTROL, 32'd1);
     end
     wait_cycles(2500);
@@ -1514,7 +1553,7 @@ module flow_engine_tb;
     hash_t flow_hash;
     key_t key;
     record_t expected;
-    longint start;
+    record_t record;
     logic hit;
     logic [BACKEND_BITS-1:0] backend;
     logic [1:0] status;
@@ -1523,15 +1562,12 @@ module flow_engine_tb;
     request_now(candidate % 2, ING_INSERT, key, random_backend(), hit, backend, status);
     check(status == STATUS_EVICTED, $sformatf("shard %0d index %0d %s: insert gave status %0d, not an eviction",
                                               probe_shard(set), probe_index(set), step, status));
-    expected = demotion_record(probe_shard(set), candidate / SLOTS, probe_index(set), probe_fp[set][candidate],
-                               probe_backend[set][candidate]);
-    start = cycle;
-    while (dma_log.size() == 0 && cycle < start + 2000) @(posedge clk);
-    if (dma_log.size() == 0)
-      report_error($sformatf("shard %0d index %0d %s: no demotion sent", probe_shard(set), probe_index(set), step));
-    else if (dma_log[0] !== expected)
+    expected = replacement_record(flow_hash, candidate / SLOTS, probe_backend[set][candidate],
+                                  probe_fp[set][candidate]);
+    wait_record(flow_hash, $sformatf("shard %0d index %0d %s", probe_shard(set), probe_index(set), step), record);
+    if (record != '0 && record !== expected)
       report_error($sformatf("shard %0d index %0d %s: %s, expected %s", probe_shard(set), probe_index(set), step,
-                             record_text(dma_log[0]), record_text(expected)));
+                             record_text(record), record_text(expected)));
   endtask
 
   // After one sweep all eight entries of a set are of age 1, and a new flow evicts the first entry
@@ -1684,6 +1720,225 @@ module flow_engine_tb;
     quiesce(6000);
   endtask
 
+  // Flow F is written again and flow G deleted while the host holds older copies of both, and
+  // the delete record of G still waits in the queue when a core reset comes. Neither older copy
+  // may come back after the reset.
+  task automatic test_resetstale();
+    localparam logic [BACKEND_BITS-1:0] OLD_F = 12'h0b1;
+    localparam logic [BACKEND_BITS-1:0] NEW_F = 12'h0b2;
+    localparam logic [BACKEND_BITS-1:0] OLD_G = 12'h0c1;
+    key_t flow_f;
+    key_t flow_g;
+    hash_t hash_f;
+    hash_t hash_g;
+    record_t record;
+    record_t response;
+    logic hit;
+    logic [BACKEND_BITS-1:0] backend;
+    logic [1:0] status;
+
+    reset_both();
+    config_write(0, CFG_CONTROL, 32'd1);
+    log_dma = 1;
+
+    // file F under sub-table 0 and G under sub-table 1, in the host table only
+    flow_f = flow_key(2, -1, -1, -1, -1, hash_f);
+    flow_g = flow_key(5, -1, -1, -1, -1, hash_g);
+    $display("host holds F %013x with backend %03x and G %013x with backend %03x", hash_f, OLD_F, hash_g, OLD_G);
+    u_host.file_flow(shard_of(hash_f), 0, index_of(hash_f, 0), fp_of(hash_f), OLD_F);
+    u_host.file_flow(shard_of(hash_g), 1, index_of(hash_g, 1), fp_of(hash_g), OLD_G);
+    u_scoreboard.note_host_copy(hash_f, OLD_F);
+    u_scoreboard.note_host_copy(hash_g, OLD_G);
+
+    // promote F and G from the host
+    $display("lookups of F and G miss and promote the host's copies");
+    answer_log.delete();
+    expect_lookup(0, flow_f, 0, 0, STATUS_READ, "first lookup of F");
+    wait_answer(hash_f, "promotion of F", response);
+    check(response[12] === 1'b1 && response[24:13] === OLD_F,
+          $sformatf("promotion of F: host answered found %0d backend %03x, expected %03x", response[12],
+                    response[24:13], OLD_F));
+    wait_idle(3000);
+    dma_log.delete();
+    answer_log.delete();
+    expect_lookup(0, flow_g, 0, 0, STATUS_READ, "first lookup of G");
+    wait_answer(hash_g, "promotion of G", response);
+    check(response[12] === 1'b1 && response[24:13] === OLD_G,
+          $sformatf("promotion of G: host answered found %0d backend %03x, expected %03x", response[12],
+                    response[24:13], OLD_G));
+    wait_idle(3000);
+    expect_lookup(0, flow_f, 1, OLD_F, STATUS_NONE, "F promoted");
+
+    // write F again, which must remove the host's copy
+    $display("insert of F with backend %03x", NEW_F);
+    dma_log.delete();
+    request_now(0, ING_INSERT, flow_f, NEW_F, hit, backend, status);
+    check({hit, backend, status} === {1'b1, OLD_F, STATUS_NONE},
+          $sformatf("insert of F gave hit %0d backend %03x status %0d, expected 1 %03x 0", hit, backend, status, OLD_F));
+    wait_record(hash_f, "insert of F", record);
+    check(record == '0 || record === delete_record(hash_f), $sformatf("insert of F sent %s, expected its delete record",
+                                                      record_text(record)));
+
+    // delete G while dma_out_ready is low, so that its record stays queued
+    $display("dma_out_ready low, delete of G");
+    u_host.ready_low = 1;
+    wait_cycles(4);
+    request_now(1, ING_DELETE, flow_g, '0, hit, backend, status);
+    check({hit, backend, status} === {1'b1, OLD_G, STATUS_NONE},
+          $sformatf("delete of G gave hit %0d backend %03x status %0d, expected 1 %03x 0", hit, backend, status, OLD_G));
+
+    // reset the core alone ten cycles later
+    wait_cycles(9);
+    @(posedge clk);
+    $display("core reset for 6 cycles at cycle %0d, %0d records queued", cycle, u_scoreboard.expected_count());
+    rst_n <= 1'b0;
+    wait_cycles(6);
+    rst_n <= 1'b1;
+    core_release = cycle;
+    u_host.ready_low = 0;
+    wait_ready();
+    wait_record(hash_g, "delete of G after the core reset", record);
+    check(record == '0 || record === delete_record(hash_g), $sformatf("delete of G sent %s, expected its delete record",
+                                                      record_text(record)));
+
+    // enable reads once the host has answered every earlier one
+    wait_reads_answered(2000);
+    config_write(0, CFG_CONTROL, 32'd1);
+
+    // look both up, the host answering from its table
+    $display("lookups of F and G after the core reset");
+    expect_lookup(0, flow_f, 0, 0, STATUS_READ, "F after the core reset");
+    expect_lookup(1, flow_g, 0, 0, STATUS_READ, "G after the core reset");
+    wait_idle(3000);
+
+    // check that no older copy came back
+    $display("lookups of F and G once the host has answered");
+    request_now(0, ING_LOOKUP, flow_f, '0, hit, backend, status);
+    check(!hit || backend === NEW_F,
+          $sformatf("F after the core reset: hit with backend %03x, written last with %03x", backend, NEW_F));
+    $display("F: hit %0d backend %03x", hit, backend);
+    request_now(1, ING_LOOKUP, flow_g, '0, hit, backend, status);
+    check(!hit, $sformatf("G after the core reset: hit with backend %03x, though its delete was acknowledged", backend));
+    $display("G: hit %0d backend %03x", hit, backend);
+    log_dma = 0;
+    dma_log.delete();
+    answer_log.delete();
+    wait_idle(3000);
+  endtask
+
+  // Looks every flow of the universe up in groups, then again once the host has answered
+  task automatic lookup_universe(output int hits, output int wrong);
+    logic [TAG_BITS-1:0] tags [$];
+    logic hit;
+    logic [BACKEND_BITS-1:0] backend;
+    logic [1:0] status;
+    hits = 0;
+    wrong = 0;
+    /*verilator unroll_disable*/
+    for (int first = 0; first < universe_key.size(); first += 8) begin
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 2; round++) begin
+        tags.delete();
+        /*verilator unroll_disable*/
+        for (int number = first; number < first + 8 && number < universe_key.size(); number++) begin
+          logic [TAG_BITS-1:0] tag;
+          send(number % 2, ING_LOOKUP, universe_key[number], '0, cycle, tag);
+          tags.push_back(tag);
+        end
+        foreach (tags[position]) begin
+          int number;
+          number = first + position;
+          wait_result(number % 2, tags[position], hit, backend, status);
+          if (round == 0) continue;
+          hits += hit;
+          if (!u_scoreboard.written_allows(universe_hash[number], hit, backend)) begin
+            wrong++;
+            $display("flow %013x: hit with backend %03x, but it is %s", universe_hash[number], backend,
+                     u_scoreboard.written_text(universe_hash[number]));
+          end
+        end
+        wait_reads_answered(2000);
+        wait_cycles(40);
+      end
+    end
+  endtask
+
+  task automatic test_resettraffic();
+    int hits;
+    int wrong;
+    reset_both();
+    config_write(0, CFG_CONTROL, 32'd1);
+    u_host.latency_min = 10;
+    u_host.latency_max = 120;
+
+    // place twelve flows on one set of buckets in each of four shards, so that inserts evict
+    /*verilator unroll_disable*/
+    for (int shard = 0; shard < 4; shard++) begin
+      hash_t base;
+      key_t key;
+      key = flow_key(shard, -1, -1, -1, -1, base);
+      add_flow(key, base);
+      add_flows(11, shard, index_of(base, 0), index_of(base, 1), index_of(base, 2), index_of(base, 3));
+      add_flows(6, shard, index_of(base, 0), -1, -1, -1);
+      add_flows(6, shard, -1, -1, -1, -1);
+    end
+    $display("filling the table with %0d flows", universe_hash.size());
+    fill_universe(4000);
+
+    // add cold flows that only the host holds
+    /*verilator unroll_disable*/
+    for (int number = 0; number < 16; number++) begin
+      hash_t flow_hash;
+      key_t key;
+      logic [BACKEND_BITS-1:0] backend;
+      int sub;
+      key = fresh_key(flow_hash);
+      add_flow(key, flow_hash);
+      backend = random_backend();
+      sub = int'($urandom_range(SUBTABLES - 1, 0));
+      u_host.file_flow(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash), backend);
+      u_scoreboard.note_host_copy(flow_hash, backend);
+    end
+
+    $display("random traffic on %0d flows with dma_out_ready held low at times", universe_hash.size());
+    weight_lookup = 5;
+    weight_insert = 3;
+    weight_delete = 2;
+    fresh_percent = 10;
+    traffic = '{1, 1};
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(200);
+      u_host.ready_low = 1;
+      wait_cycles(int'($urandom_range(250, 50)));
+      u_host.ready_low = 0;
+      $display("cycle %0d: %0d results, %0d records, %0d promotions, %0d evictions", cycle,
+               pipe_results[0] + pipe_results[1], u_host.records_taken, u_scoreboard.promotions_applied,
+               u_scoreboard.evictions_seen);
+    end
+
+    // reset the core while records pile up, and keep the traffic going after it
+    u_host.ready_low = 1;
+    wait_cycles(150);
+    $display("%0d records queued and %0d reads waiting", u_scoreboard.expected_count(), u_scoreboard.waiting_reads());
+    reset_core(int'($urandom_range(20, 4)));
+    wait_cycles(200);
+    u_host.ready_low = 0;
+    quiesce(8000);
+
+    // enable reads once the host has answered every earlier one, and look every flow up
+    wait_reads_answered(3000);
+    config_write(0, CFG_CONTROL, 32'd1);
+    u_host.latency_min = 4;
+    u_host.latency_max = 24;
+    $display("looking up all %0d flows twice", universe_hash.size());
+    lookup_universe(hits, wrong);
+    $display("%0d hits and %0d misses on the second lookup, %0d results checked against the last writes",
+             hits, universe_hash.size() - hits, u_scoreboard.written_checked);
+    check(wrong == 0, $sformatf("%0d flows came back with a backend other than their last written one", wrong));
+    wait_idle(4000);
+  endtask
+
   task automatic test_cases();
     string path;
     path = "tests/cases/serial.hex";
@@ -1694,13 +1949,9 @@ module flow_engine_tb;
     wait_idle(3000);
   endtask
 
-  // Test selection
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    solver_init();
-    foreach (fp_taken[position]) fp_taken[position] = 1'b0;
-    $display("test %s", test_name);
-    case (test_name)
+  task automatic run_test(string name);
+    $display("test %s", name);
+    case (name)
       "workload": test_workload();
       "allmiss": test_allmiss();
       "bucket": test_bucket();
@@ -1712,8 +1963,26 @@ module flow_engine_tb;
       "epochs": test_epochs();
       "config": test_config();
       "cases": test_cases();
-      default: report_error($sformatf("unknown test %s", test_name));
+      "resetstale": test_resetstale();
+      "resettraffic": test_resettraffic();
+      default: report_error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Test selection
+  // A comma-separated list runs its tests in turn, each from a reset of both domains.
+  initial begin
+    int start;
+    void'($value$plusargs("test=%s", test_name));
+    solver_init();
+    foreach (fp_taken[position]) fp_taken[position] = 1'b0;
+    start = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        run_test(test_name.substr(start, position - 1));
+        start = position + 1;
+      end
+    end
     finish_test();
   end
 

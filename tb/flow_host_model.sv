@@ -44,6 +44,7 @@ module flow_host_model
   longint reads_seen = 0;
   longint responses_sent = 0;
   longint found_sent = 0;
+  longint records_taken = 0;
   longint first_ready = -1;
   longint first_taken = -1;
   bit in_reset = 0;
@@ -80,24 +81,49 @@ module flow_host_model
     return found;
   endfunction
 
+  // Files a copy as a demotion does, replacing the one at that location
+  function automatic void file_flow(int shard, int sub, int index, logic [FP_BITS-1:0] fp,
+                                    logic [BACKEND_BITS-1:0] backend);
+    logic [28:0] place;
+    place = location(shard, sub, index, fp);
+    flows[place] = backend;
+    filings++;
+    filed_at[place] = filings;
+  endfunction
+
+  function automatic void remove_flow(hash_t flow_hash);
+    logic [28:0] place;
+    for (int sub = 0; sub < SUBTABLES; sub++) begin
+      place = location(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash));
+      flows.delete(place);
+      filed_at.delete(place);
+    end
+  endfunction
+
+  function automatic bit holds(hash_t flow_hash);
+    for (int sub = 0; sub < SUBTABLES; sub++)
+      if (flows.exists(location(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash)))) return 1;
+    return 0;
+  endfunction
+
   function automatic void apply_record(record_t record);
     hash_t flow_hash;
     read_t read;
-    logic [28:0] place;
+    int sub;
     flow_hash = record[62:12];
+    records_taken++;
     case (record[127:124])
       DMA_DEMOTE: begin
-        place = location(shard_of(flow_hash), int'(record[65:64]), index_of(flow_hash, int'(record[65:64])), fp_of(flow_hash));
-        flows[place] = record[77:66];
-        filings++;
-        filed_at[place] = filings;
+        sub = int'(record[65:64]);
+        file_flow(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash), record[77:66]);
       end
-      DMA_DELETE: begin
-        for (int sub = 0; sub < SUBTABLES; sub++) begin
-          place = location(shard_of(flow_hash), sub, index_of(flow_hash, sub), fp_of(flow_hash));
-          flows.delete(place);
-          filed_at.delete(place);
-        end
+      DMA_DELETE: remove_flow(flow_hash);
+
+      // drop the inserted flow, then file the evicted entry under the inserted flow's bucket
+      RECORD_REPLACEMENT: begin
+        sub = int'(record[65:64]);
+        remove_flow(flow_hash);
+        file_flow(shard_of(flow_hash), sub, index_of(flow_hash, sub), record[93:78], record[77:66]);
       end
       DMA_READ: begin
         reads_seen++;

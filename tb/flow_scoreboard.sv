@@ -145,6 +145,17 @@ module flow_scoreboard
   bit offer_waiting = 0;
   record_t offer_data;
 
+  // Last written backend of each flow, which is all that a core reset alone may leave behind
+  logic [BACKEND_BITS-1:0] written_backend [hash_t];
+  bit written_deleted [hash_t];
+  logic [BACKEND_BITS-1:0] written_maybe [hash_t][$];
+  bit written_armed = 0;
+  longint written_checked = 0;
+
+  // A core reset overtakes the responses and later requests that decide a read, so the read
+  // decisions of results given just before it are not judged.
+  bit lenient = 0;
+
   // Outputs are judged once both resets have been released the first time
   bit armed = 0;
 
@@ -157,6 +168,8 @@ module flow_scoreboard
   longint host_reset_end = -1000000;
   bit host_in_reset = 0;
   longint ready_rise = -1;
+  bit joint_reset = 0;
+  bit leftover_open = 0;
   int host_low_edges = 0;
   int core_low_edges = 0;
 
@@ -207,7 +220,7 @@ module flow_scoreboard
     end
   endfunction
 
-  // Writes a flow as an insert or promotion does and returns the demotion record, or 0
+  // Writes a flow as an insert or promotion does and returns the demotion of the evicted entry, or 0
   function automatic record_t place(hash_t flow_hash, logic [BACKEND_BITS-1:0] backend, bit commit = 1);
     int shard;
     int best_sub;
@@ -272,6 +285,49 @@ module flow_scoreboard
               table_entry[shard][sub][index][slot][2:0] += 3'd1;
   endfunction
 
+  // Last written backends
+
+  function automatic void note_written(hash_t flow_hash, bit deleted, logic [BACKEND_BITS-1:0] backend);
+    written_backend[flow_hash] = backend;
+    written_deleted[flow_hash] = deleted;
+    if (written_maybe.exists(flow_hash)) written_maybe.delete(flow_hash);
+  endfunction
+
+  // A copy that the host holds before the engine has seen the flow
+  function automatic void note_host_copy(hash_t flow_hash, logic [BACKEND_BITS-1:0] backend);
+    if (!written_backend.exists(flow_hash)) note_written(flow_hash, 0, backend);
+  endfunction
+
+  // A miss is always allowed, a hit only with the last written backend or one of an unanswered insert
+  function automatic bit written_allows(hash_t flow_hash, logic hit, logic [BACKEND_BITS-1:0] backend);
+    if (!hit || !written_backend.exists(flow_hash)) return 1;
+    if (!written_deleted[flow_hash] && written_backend[flow_hash] == backend) return 1;
+    if (written_maybe.exists(flow_hash))
+      foreach (written_maybe[flow_hash][position]) if (written_maybe[flow_hash][position] == backend) return 1;
+    return 0;
+  endfunction
+
+  function automatic string written_text(hash_t flow_hash);
+    if (!written_backend.exists(flow_hash)) return "never written";
+    if (written_deleted[flow_hash]) return "deleted";
+    return $sformatf("last written %03x", written_backend[flow_hash]);
+  endfunction
+
+  // Checks a result after a core reset alone, then takes the write of an insert or delete
+  function automatic void note_result(int pipe, request_t request, hash_t flow_hash, longint handshake, logic hit,
+                                      logic [BACKEND_BITS-1:0] backend);
+    if (request.op == ING_CONFIG) return;
+    if (written_armed && handshake > core_reset_end && !core_in_reset) begin
+      written_checked++;
+      if (!written_allows(flow_hash, hit, backend))
+        report_error($sformatf("pipe %0d tag %02x after the core reset: %013x hit with backend %03x, but it is %s",
+                               pipe, request.tag, flow_hash, backend, written_text(flow_hash)));
+      else if (hit && written_maybe.exists(flow_hash)) note_written(flow_hash, 0, backend);
+    end
+    if (request.op == ING_INSERT) note_written(flow_hash, 0, request.backend);
+    if (request.op == ING_DELETE) note_written(flow_hash, 1, '0);
+  endfunction
+
   // Tracker functions
 
   function automatic int find_entry_id(int id);
@@ -292,7 +348,12 @@ module flow_scoreboard
     record_t record;
     flow_hash = tracker[position].flow_hash;
     record = '0;
-    if (!find_match(flow_hash, sub, slot)) record = place(flow_hash, tracker[position].backend);
+    if (!find_match(flow_hash, sub, slot)) begin
+      record = place(flow_hash, tracker[position].backend);
+      if (!written_armed) note_written(flow_hash, 0, tracker[position].backend);
+      else if (written_backend.exists(flow_hash) && written_allows(flow_hash, 1, tracker[position].backend))
+        note_written(flow_hash, 0, tracker[position].backend);
+    end
     tracker.delete(position);
     release_reservation(flow_hash);
     promotions_applied++;
@@ -333,6 +394,11 @@ module flow_scoreboard
     value = generation;
     if (formed < generation_changed) value = generation_before;
     if (formed >= generation_changed && formed < generation_changed + HOST_RESET_SEEN) either = 1;
+  endfunction
+
+  // A core reset may still be on its way to the host side
+  function automatic bit core_reset_reaching();
+    return core_reset_at >= 0 && (cycle <= core_reset_at + HOST_RESET_SEEN || cycle <= core_reset_end + HOST_RESET_SEEN);
   endfunction
 
   // Host side as the core side sees it (0 down, 1 up, 2 either)
@@ -435,11 +501,11 @@ module flow_scoreboard
                 same_certain == 0 && same_possible == 0 && possible < TRACKER_ENTRIES && queued < TRACKER_ENTRIES;
     may_read = !blocked && !read_this_cycle && (control_low || control_high) && host_state != 0 &&
                same_certain == 0 && certain < TRACKER_ENTRIES;
-    if (item.status == STATUS_READ && !may_read)
+    if (item.status == STATUS_READ && !may_read && !lenient)
       report_error($sformatf("pipe %0d tag %02x lookup of %013x at cycle %0d started a read that the rules forbid (control %0d, blocked %0d, same pipe cycle %0d, tracker %0d..%0d, same flow %0d, host %0d)",
                              item.pipe, item.request.tag, item.flow_hash, item.result_cycle, control_low, blocked,
                              read_this_cycle, certain, possible, same_certain, host_state));
-    if (item.status == STATUS_NONE && must_read)
+    if (item.status == STATUS_NONE && must_read && !lenient)
       report_error($sformatf("pipe %0d tag %02x lookup of %013x at cycle %0d missed without starting a read (tracker %0d, %0d reads queued)",
                              item.pipe, item.request.tag, item.flow_hash, item.result_cycle, possible, queued));
     if (item.status == STATUS_EVICTED)
@@ -532,6 +598,7 @@ module flow_scoreboard
       end
 
       settle_promotion(item.flow_hash, admitted, item.hit, item.request.op);
+      note_result(item.pipe, item.request, item.flow_hash, item.handshake, item.hit, item.backend);
       hit = find_match(item.flow_hash, sub, slot);
       index = hit ? index_of(item.flow_hash, sub) : 0;
       backend = hit ? table_entry[shard][sub][index][slot][14:3] : '0;
@@ -550,7 +617,12 @@ module flow_scoreboard
           if (hit) table_entry[shard][sub][index][slot] = make_entry(fp_of(item.flow_hash), item.request.backend);
           else record = place(item.flow_hash, item.request.backend);
           expect_result(item, hit, backend, record != '0 ? STATUS_EVICTED : STATUS_NONE, "insert");
-          if (record != '0) push_record(record, admitted + FORM_DELAY);
+
+          // remove the host's copy, and with an eviction file the evicted entry
+          if (record != '0)
+            push_record(replacement_record(item.flow_hash, int'(record[65:64]), record[77:66], record[62:47]),
+                        admitted + FORM_DELAY);
+          else push_record(delete_record(item.flow_hash), admitted + FORM_DELAY);
         end
         ING_DELETE: begin
           mark_hash(item.flow_hash);
@@ -632,8 +704,11 @@ module flow_scoreboard
         if (expected[0].is_read ? match_read(expected[0], record) : expected[0].record == record) begin
           history.push_back(record);
           if (history.size() > HISTORY) void'(history.pop_front());
+          if (expected[0].joined > core_reset_at) leftover_open = 0;
           void'(expected.pop_front());
-          if (arrival.stamp > host_reset_at) replay_mode = 0;
+          if (arrival.stamp > host_reset_at && !core_in_reset && arrival.stamp > core_reset_end &&
+              arrival.stamp > core_reset_at + HOST_RESET_SEEN)
+            replay_mode = 0;
           return;
         end
       end
@@ -655,8 +730,9 @@ module flow_scoreboard
         end
       end
 
-      // the crossing may still deliver records of operations in flight when the core reset came
-      if (core_reset_at >= 0 && arrival.stamp <= core_reset_at + CORE_FLUSH) begin
+      // Operations in flight at a core reset may leave records behind. After a core reset alone
+      // they wait in the queue ahead of every later record, however long dma_out_ready stays low.
+      if (leftover_open || (core_reset_at >= 0 && arrival.stamp <= core_reset_at + CORE_FLUSH)) begin
         if (record[127:124] == DMA_DEMOTE) return;
         foreach (reset_hashes[position]) if (reset_hashes[position] == record[62:12]) return;
       end
@@ -790,6 +866,13 @@ module flow_scoreboard
     return reservations[position].flow_hash;
   endfunction
 
+  function automatic int reads_expected();
+    int count;
+    count = 0;
+    foreach (expected[position]) if (expected[position].is_read && !expected[position].optional) count++;
+    return count;
+  endfunction
+
   function automatic int expected_count();
     return expected.size();
   endfunction
@@ -819,15 +902,19 @@ module flow_scoreboard
 
   // Resets
 
+  // An insert caught by a core reset may or may not have been written
+  function automatic void hold_insert(outstanding_t request);
+    if (request.request.op != ING_INSERT) return;
+    if (!written_backend.exists(request.flow_hash)) note_written(request.flow_hash, 1, '0);
+    written_maybe[request.flow_hash].push_back(request.request.backend);
+  endfunction
+
   function automatic void clear_core();
     clear_table();
     control = 0;
     tracker.delete();
     reservations.delete();
-    floating.delete();
-    floating_since.delete();
     events.delete();
-    foreach (expected[position]) expected[position].optional = 1;
     for (int shard = 0; shard < SHARDS; shard++) last_rmw_result[shard] = -100;
     last_read_formed = -1;
   endfunction
@@ -851,7 +938,8 @@ module flow_scoreboard
       if (!core_in_reset) begin
         core_in_reset = 1;
         core_reset_at = cycle;
-        if (!host_rst_n) generation = 0;
+        joint_reset = !host_rst_n;
+        if (joint_reset) generation = 0;
         else begin
           generation_before = generation;
           generation = generation + 8'd1;
@@ -863,7 +951,34 @@ module flow_scoreboard
         foreach (events[position]) reset_hashes.push_back(events[position].flow_hash);
         foreach (outstanding0[position]) reset_hashes.push_back(outstanding0[position].flow_hash);
         foreach (outstanding1[position]) reset_hashes.push_back(outstanding1[position].flow_hash);
+
+        // check results already given against the table as it stood
+        lenient = 1;
+        while (events.size() > 0) process_cycle(events[0].result_cycle);
+        lenient = 0;
         clear_core();
+
+        // A reset of both domains empties the queue, and a lost record can bring back any older copy.
+        if (joint_reset) begin
+          foreach (expected[position]) expected[position].optional = 1;
+          floating.delete();
+          floating_since.delete();
+          written_backend.delete();
+          written_deleted.delete();
+          written_maybe.delete();
+          written_armed = 0;
+          leftover_open = 0;
+        end
+
+        // A core reset alone keeps the queue, which may send unaccepted records again.
+        else begin
+          replay_mode = 1;
+          replay_position = -1;
+          leftover_open = 1;
+          written_armed = 1;
+          foreach (outstanding0[position]) hold_insert(outstanding0[position]);
+          foreach (outstanding1[position]) hold_insert(outstanding1[position]);
+        end
       end
       if (core_low_edges > 2 && ing_ready != 2'b00)
         report_error($sformatf("ingN_ready high during core reset at cycle %0d", cycle));
@@ -920,8 +1035,12 @@ module flow_scoreboard
         report_error($sformatf("pipe %0d tag %02x result after %0d cycles", pipe, res_tag[pipe],
                                cycle - request.handshake));
       results_done[pipe]++;
-      if (core_in_reset || (core_reset_at >= 0 && cycle < core_reset_at + RESULT_GRACE && cycle >= core_reset_at))
+
+      // A result given as a core reset starts is not checked, but its write still counts.
+      if (core_in_reset || (core_reset_at >= 0 && cycle < core_reset_at + RESULT_GRACE && cycle >= core_reset_at)) begin
+        note_result(pipe, request.request, request.flow_hash, request.handshake, res_hit[pipe], res_backend[pipe]);
         continue;
+      end
       item.result_cycle = cycle;
       item.pipe = pipe;
       item.request = request.request;
@@ -950,8 +1069,8 @@ module flow_scoreboard
       take_response(response.response, response.stamp);
     end
 
-    // records dropped by a core reset
-    if (core_reset_at >= 0 && cycle == core_reset_at + CORE_FLUSH) begin
+    // records dropped by a reset of both domains
+    if (joint_reset && core_reset_at >= 0 && cycle == core_reset_at + CORE_FLUSH) begin
       for (int position = expected.size() - 1; position >= 0; position--)
         if (expected[position].optional && expected[position].joined < core_reset_at) expected.delete(position);
       history.delete();
@@ -1036,8 +1155,10 @@ module flow_scoreboard
     if (!rst_n && core_low_edges > 12 && (dma_out_valid || dma_in_ready))
       report_error("dma_out_valid or dma_in_ready high during core reset");
 
-    // check that an offered record holds until it is taken, unless a reset withdraws it
-    if (offer_waiting && host_rst_n && rst_n && core_low_edges == 0 && (!dma_out_valid || dma_out_data !== offer_data))
+    // Check that an offered record holds until it is taken, unless a reset withdraws it. The host side
+    // sees a short core reset only after rst_n has risen again.
+    if (offer_waiting && host_rst_n && rst_n && core_low_edges == 0 && !core_reset_reaching() &&
+        (!dma_out_valid || dma_out_data !== offer_data))
       report_error($sformatf("dma_out record withdrawn or changed before the transfer: %s", record_text(offer_data)));
     offer_waiting = dma_out_valid && !dma_out_ready && host_rst_n && rst_n;
     offer_data = dma_out_data;

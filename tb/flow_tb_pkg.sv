@@ -8,6 +8,9 @@ package flow_tb_pkg;
   localparam int RESULT_DELAY = 7;
   localparam int FORM_DELAY = 6;
 
+  // Replacement record kind
+  localparam logic [3:0] RECORD_REPLACEMENT = 4'd4;
+
   typedef logic [KEY_BITS-1:0] key_t;
   typedef logic [HASH_BITS-1:0] hash_t;
   typedef logic [DMA_BITS-1:0] record_t;
@@ -181,12 +184,26 @@ package flow_tb_pkg;
     return record;
   endfunction
 
+  function automatic record_t replacement_record(hash_t flow_hash, int sub, logic [BACKEND_BITS-1:0] backend,
+                                                 logic [FP_BITS-1:0] fp);
+    record_t record;
+    record = '0;
+    record[127:124] = RECORD_REPLACEMENT;
+    record[93:78] = fp;
+    record[77:66] = backend;
+    record[65:64] = 2'(sub);
+    record[62:12] = flow_hash;
+    return record;
+  endfunction
+
   function automatic string record_text(record_t record);
     case (record[127:124])
       DMA_READ: return $sformatf("read tag %03x hash %013x", record[11:0], record[62:12]);
       DMA_DEMOTE: return $sformatf("demotion hash %013x sub %0d backend %03x", record[62:12], record[65:64],
                                    record[77:66]);
       DMA_DELETE: return $sformatf("delete hash %013x", record[62:12]);
+      RECORD_REPLACEMENT: return $sformatf("replacement hash %013x sub %0d backend %03x fingerprint %04x",
+                                           record[62:12], record[65:64], record[77:66], record[93:78]);
       default: return $sformatf("record %032x", record);
     endcase
   endfunction
