@@ -8,7 +8,7 @@ Running the models
 
 Run both with ``make model``, which calls ``scripts/run_models.sh``. The script needs rumur (Debian package ``rumur``) and a C compiler. For each run it writes the model with that run's sizes into ``build/murphi/``, generates the verifier, compiles it with ``-O2 -mcx16`` and runs it on 2 threads with a limit of 300 s. It prints a line for each run and for each model, and exits with 1 when a run finds an error, times out or doesn't complete. CI doesn't run the models.
 
-Two runs take a rule out of a model and must end in a counterexample, which shows that the checks can fail.
+Two runs take rules out of a model and must end in a counterexample, which shows that the checks can fail.
 
 .. list-table::
    :header-rows: 1
@@ -22,15 +22,20 @@ Two runs take a rule out of a model and must end in a counterexample, which show
    * - ``host_protocol_two_flows``
      - Message model, 2 flows, 1 victim slot, 1 read slot, 1 host read
      - pass
-     - 3,160,212
-     - 122 s
+     - 6,612,700
+     - 170 s
    * - ``host_protocol_one_flow``
      - Message model, 1 flow, 2 victim slots, 2 read slots, 2 host reads
      - pass
-     - 1,236,708
-     - 42 s
+     - 2,695,784
+     - 61 s
    * - ``host_protocol_first_copy``
      - Message model, 1 flow, host answers from the first location found
+     - pass
+     - 158,732
+     - 4 s
+   * - ``host_protocol_reset_drops_records``
+     - Message model, 2 flows, an insert without an eviction sends no record, and a core reset empties the outbound queue
      - ownership fails
      - stops early
      - 1 s
@@ -38,21 +43,23 @@ Two runs take a rule out of a model and must end in a counterexample, which show
      - Pipeline model
      - pass
      - 1,094,996
-     - 22 s
+     - 20 s
    * - ``shard_pipeline_no_spacing``
      - Pipeline model without the rule that keeps two RMWs a cycle apart
      - data fails
      - stops early
      - 1 s
 
-The times were taken on a shared machine. With compiling, the script takes about 4 minutes.
+The times were taken on a shared machine. Most of the message model's time goes into the deadlock check, which rumur does on one thread after the search. With compiling, the script takes about 6 minutes.
 
 Message model
 -------------
 
 The model holds one shard, in which flows collide in their buckets. The core side has the on-chip table, the operations between admission and their output stage, the victim slots, the tracker with its stale bits and generation, and the outbound queue. The host side has the host table and the reads that the host has accepted and not yet answered. Either reset can be asserted at any time, alone or together with the other, and the core side sees the host reset and its end some time later.
 
-Each operation acts on the table at admission and produces its record or its host read at the output stage, in admission order (Flow engine interface, "Ordering and contention"). An insert or promotion of an absent flow can take a free slot or evict the other flow, and a separate rule lets a flow outside the model evict a flow at any time. Every step, including each host answer, may come after any delay.
+Each operation acts on the table at admission and produces its record or its host read at the output stage, in admission order (Flow engine interface, "Ordering and contention"). An insert or promotion of an absent flow can take a free slot or evict the other flow, and a separate rule lets a flow outside the model evict a flow at any time. Every insert sends a delete record, or a replacement record when it evicts, and the host applies a replacement as a delete of the inserted flow followed by a demotion of the evicted one. Every step, including each host answer, may come after any delay.
+
+A core reset alone clears the table, the tracker and the operations in flight, and keeps the outbound queue, whose records and reads are sent again from the first one that the core has not seen accepted. Operations in flight give their results in admission order, so the reset cuts off the youngest ones. Those that still give their result as the reset starts are covered by the output stage firing just before the reset. An insert or delete that is cut off sends no record, and since the table is cleared it is not done. The model then takes the flow's last written state from before that operation. A reset of both domains also empties the queue.
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +105,9 @@ Two flows with two tracker entries, one victim slot and one read slot is the sma
    * - Property
      - Check
    * - Ownership
-     - When nothing is in flight, no reset is asserted and the tracker is empty, every flow whose last operation was an insert is on chip with that backend, or absent on chip and answered by the host with it. A deleted flow is in neither place.
+     - When nothing is in flight, no reset is asserted and the tracker is empty, every flow whose last operation was an insert is on chip with that backend, or absent on chip and answered by the host with it. After a core reset alone it may also be in neither place, so that it misses. A deleted flow is in neither place.
    * - Data
-     - A promotion that writes a flow writes the backend of the flow's last insert, and never brings back a deleted flow.
+     - A promotion that writes a flow writes the backend of the flow's last insert, and never brings back a deleted flow. This holds across a core reset alone too.
    * - Order
      - Each record carries a sequence number for its flow. The host must receive the records of a flow in admission order, each one possibly repeated, so a lost or overtaken record fails.
    * - Deadlock
@@ -108,7 +115,7 @@ Two flows with two tracker entries, one victim slot and one read slot is the sma
    * - Messages
      - A response of the current generation that finds no waiting entry, a response from before a reset that is accepted, and an outbound queue overflow are errors.
 
-A core reset discards the table and the queued records by design, so after it the expected state of each flow is unknown until its next insert or delete.
+A core reset alone can therefore lose flows that were only on chip, but it never brings back an older backend or a deleted flow.
 
 Pipeline model
 --------------
@@ -141,7 +148,8 @@ Decisions
 
 These points had to be settled to write the models. Those that change what you see at the ports belong in the Flow engine interface.
 
-- The host answers a read with the copy that it filed last. The rule as written lets it answer with an older copy (first counterexample below).
+- The host answers a read with the copy that it filed last. Every insert removes the host's copies of its flow, so all copies of a flow carry its last written backend, and a host that answers from the first location found passes too (run ``host_protocol_first_copy``). The interface keeps the rule, which costs the host little.
+- An insert or delete that a core reset cuts off before its result counts as not done, because it sends no record and the table is cleared. After the reset, its flow misses or returns the backend from before that operation.
 - The host keeps every copy when it answers a read and removes copies only for a delete record. A host that removes the copy it answers from loses the flow whenever a reset drops the response.
 - The host answers a read from its table as it stands when it accepts the read, and may still answer reads accepted before a reset after the reset has ended.
 - Operations reach their output stage one at a time, so the rule that a record goes ahead of a read joining the queue in the same cycle is not exercised.
@@ -154,56 +162,21 @@ These points had to be settled to write the models. Those that change what you s
 What the models leave out
 -------------------------
 
-The message model leaves out cycle timing, so the promotion spacing and the guarantee after 8 waiting cycles are not checked. It has one shard, no flows that alias (same shard, fingerprint and one index), no table geometry, no ages and no aging sweep, and placement and eviction are free choices. Lookup results other than the decision to start a read, and configuration writes other than the host-read enable, are out. With two flows, the queue holds one record and one read, and three or more generations of reads in flight were cut to stay under five minutes.
+The message model leaves out cycle timing, so the promotion spacing and the guarantee after 8 waiting cycles are not checked. It has one shard, no flows that alias (same shard, fingerprint and one index), no table geometry, no ages and no aging sweep, and placement and eviction are free choices. With one shard, a core reset cuts off the youngest operations in flight. Across several shards, each of which sees the reset in its own cycle, the operations cut off are the youngest of each shard, and the model doesn't cover that mix. Lookup results other than the decision to start a read, and configuration writes other than the host-read enable, are out. With two flows, the queue holds one record and one read, and three or more generations of reads in flight were cut to stay under five minutes.
+
+After a reset of both domains, the expected state of every flow is unknown until its next insert or delete, since the records that the host had not accepted are lost (Flow engine interface, "Resets"). The model doesn't check what such a flow returns until then.
 
 The pipeline model leaves out the other shards, sub-tables 2 and 3, flows that share only some of their buckets, ages above 1, the epoch counter, the reset sweep and the result crossbar. The top's arbitration between the two pipes, the promotion spacing and the victim slots are out, so every sequence that the two busy rules allow is admitted.
 
 Counterexamples
 ---------------
 
-Host answers from the first location found
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Records lost at a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-This is a fault in the rule as written. The host files a demotion under (shard, sub-table, index, fingerprint) and answers a read from the first of the flow's four locations that holds the fingerprint (Flow engine interface, "Records to the host"). A flow demoted twice from different sub-tables leaves two copies, and the older one is found first.
+The run ``host_protocol_reset_drops_records`` takes out two rules: an insert without an eviction sends no record, and a core reset empties the outbound queue. The trace has two flows F and G. G is inserted with B1, and an insert of F evicts G, whose demotion with B1 the host accepts. G is deleted and gives its result, so its delete record is queued. A core reset then empties the queue before the host accepts the record. Once everything has drained, the host still holds G with B1, so a deleted flow comes back. With both rules the run passes, and it stays in the script as the check that the ownership check can fail across a core reset.
 
-The trace has one flow F. F is inserted with B1 into sub-table 0 and evicted, and the host files B1 under sub-table 0. F is inserted again with B2, goes to sub-table 1 and is evicted, and the host files B2 under sub-table 1. Once everything has drained, a read of F is answered with B1, and F's backend B2 is lost. With the newest-copy rule both runs pass, and the run with the old rule stays in the script as the check that the model can fail.
-
-The directed bench case below puts every flow in shard 0 with its own fingerprint. F has the bucket indices (1, 1, 1, 1) in sub-tables 0 to 3, W1 to W7 and X have (1, 2, 2, 2), and V1 to V7 and Y have (5, 1, 5, 5). The hash is an XOR of matrix rows, so you can solve a key for any wanted hash from the H3 matrix. Enable host reads first.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 60
-
-   * - Step
-     - Operation
-     - Expected
-   * - 1
-     - Insert F with B1
-     - Miss. F goes to sub-table 0, slot 0
-   * - 2
-     - Insert W1 to W7
-     - Misses. They take sub-tables 1, 2, 3, 0, 1, 2, 3 in turn
-   * - 3
-     - Insert X
-     - Status 2. Demotion of F with sub-table 0, index 1 and B1
-   * - 4
-     - Insert F with B2
-     - Miss. F goes to sub-table 1, index 1, since its sub-table 0 bucket is full
-   * - 5
-     - Wait until the first aging sweep has passed
-     - F, X and W1 to W7 have age 1
-   * - 6
-     - Insert V1 to V7
-     - Misses. V5 takes the slot beside F
-   * - 7
-     - Insert Y
-     - Status 2. Demotion of F with sub-table 1, index 1 and B2, since F is the only candidate of age 1
-   * - 8
-     - Lookup F
-     - Miss, status 1. The host holds B1 under sub-table 0 and B2 under sub-table 1 and must answer B2
-   * - 9
-     - Lookup F after the promotion
-     - Hit with B2
+The bench case puts every flow in shard 0 with its own fingerprint. G has the bucket indices (1, 1, 1, 1) in sub-tables 0 to 3, and W1 to W7 and X have (1, 2, 2, 2). Insert G with B1, then W1 to W7 and X. X evicts G, since all ages are 0 and G is first in candidate order. Wait until the host has accepted the replacement record of X, which demotes G. Delete G, hold ``dma_out_ready`` low from its result on, and reset the core alone for 4 cycles. After the reset, enable host reads and look up G. The lookup misses and starts a read, the host receives the delete record ahead of the read and answers not found, and a later lookup of G misses.
 
 Two RMWs a cycle apart
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -212,10 +185,10 @@ Without the rule that keeps two RMWs to one shard a cycle apart, an insert of F 
 
 The bench case inserts F with B1 and deletes F on the same pipe in consecutive cycles. The delete's result comes at least 2 cycles after the insert's, it hits with B1, a delete record follows on ``dma_out``, and a later lookup of F misses.
 
-One rule taken out
-^^^^^^^^^^^^^^^^^^
+Rules taken out by hand
+^^^^^^^^^^^^^^^^^^^^^^^
 
-Each rule below was taken out of a model once, by hand and outside the script, to see whether the model notices. Each counterexample is a directed bench case.
+Each rule or pair of rules below was taken out of a model once, by hand and outside the script, to see whether the model notices. Each counterexample is a directed bench case.
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +197,12 @@ Each rule below was taken out of a model once, by hand and outside the script, t
    * - Rule taken out
      - What failed
      - Bench case
-   * - An insert marks matching tracker entries stale
+   * - An insert sends a delete or replacement record
+     - Ownership
+     - As in the bench case of the previous section, but G is inserted again with B2 in place of the delete. After the reset a lookup of G misses and starts a read, the host answers not found, and a later lookup of G misses.
+   * - Inserts and demotions both mark matching tracker entries stale
      - Data
-     - F is demoted with B1. A lookup of F misses and starts a read, and F is inserted with B2 before the response. The host answers B1, the promotion is dropped, and a lookup of F hits with B2.
+     - F is demoted with B1. A lookup of F misses and starts a read, F is inserted with B2 before the response, and F is evicted before the promotion. The promotion is dropped. A later lookup of F misses and starts a read, and after its promotion a lookup of F hits with B2.
    * - A delete marks matching tracker entries stale
      - Data
      - F is demoted. A lookup of F misses and starts a read, and F is deleted before the response. The promotion is dropped, and a later lookup of F misses.
@@ -249,4 +225,4 @@ Each rule below was taken out of a model once, by hand and outside the script, t
      - Data
      - F is inserted with B1 and again with B2, and a lookup of F follows 1, 2, 3, 4 and 5 cycles after the second insert. Each hits with B2, and the lookup 4 cycles after waits a cycle.
 
-Two rules gave no counterexample when taken out. Without the demotion compare, an eviction of F while a read of F is in flight still leaves the host answering with F's backend, since a backend changes only through an insert, which marks the entry itself. Without the rule that a flow already in the tracker starts no second read, both reads are answered with the same copy. Both rules stay as specified, because they save promotions and host reads.
+Three rules gave no counterexample when taken out alone. The insert compare and the demotion compare cover for each other. Without the insert compare, the inserted flow leaves the chip only through an eviction, which the demotion compare marks, a delete, which marks the entry too, or a core reset, which frees it, and a promotion of a flow that is on chip writes nothing. Without the demotion compare, a backend changes only through an insert, which marks the entry itself. Without the rule that a flow already in the tracker starts no second read, both reads are answered with the same copy. All three stay as specified, because they save promotions and host reads.

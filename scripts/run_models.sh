@@ -107,9 +107,10 @@ check() {
 # message protocol with the host
 check host_protocol_two_flows host_protocol pass
 check host_protocol_one_flow host_protocol pass FLOWS=1 VICTIM_SLOTS=2 READ_SLOTS=2 HOST_READS=2
-check host_protocol_first_copy host_protocol \
-  'invariant "every flow is on chip or in the host table with its latest backend" failed' \
-  FLOWS=1 NEWEST_COPY=false
+check host_protocol_first_copy host_protocol pass FLOWS=1 NEWEST_COPY=false
+check host_protocol_reset_drops_records host_protocol \
+  'invariant "every flow has its latest backend or is lost at a core reset" failed' \
+  INSERT_RECORD=false KEEP_QUEUE=false
 
 # shard read-modify-write pipeline
 check shard_pipeline shard_pipeline pass

@@ -13,9 +13,16 @@ const
   HOST_READS: 1;
 
   -- The host answers a read with the copy that it filed last. Setting this
-  -- false makes it take the first location found, from sub-table 0 up, and the
-  -- run script then expects a counterexample.
+  -- false makes it take the first location found, from sub-table 0 up, and
+  -- lets a flow be placed in either sub-table.
   NEWEST_COPY: true;
+
+  -- Every insert sends a delete or replacement record, and the outbound queue
+  -- keeps its entries through a core reset alone. Setting both false makes
+  -- inserts without an eviction send nothing and every core reset empty the
+  -- queue, and the run script then expects a counterexample.
+  INSERT_RECORD: true;
+  KEEP_QUEUE: true;
 
 type
   flow_t: scalarset(FLOWS);
@@ -33,14 +40,22 @@ type
   host_count_t: 0..HOST_READS;
 
   placement_t: enum { PLACE_SUB0, PLACE_SUB1, PLACE_EVICT };
-  operation_t: enum { LOOKUP, INSERT, DELETE, PROMOTE };
-  message_t: enum { NO_RECORD, READ, DEMOTION, DELETION };
+  operation_t: enum { LOOKUP, INSERT, DELETE, PROMOTE, EVICTION };
+  message_t: enum { NO_RECORD, READ, DEMOTION, DELETION, REPLACEMENT };
   tracker_state_t: enum { FREE, WAITING, RESPONDED };
 
   chip_entry_t: record
     present: boolean;
     backend: backend_t;
     sub: sub_t;
+  end;
+
+  -- Last written state of a flow
+  expected_t: record
+    known: boolean;
+    present: boolean;
+    backend: backend_t;
+    may_be_lost: boolean;
   end;
 
   -- Operation between admission and its output stage
@@ -53,6 +68,7 @@ type
     victim: flow_t;
     backend: backend_t;
     sub: sub_t;
+    prior: expected_t;
   end;
 
   tracker_entry_t: record
@@ -62,17 +78,19 @@ type
     backend: backend_t;
   end;
 
-  -- Outbound queue entry. The sequence number and the current bit are for
+  -- Outbound queue entry. The sequence numbers and the current bit are for
   -- checking only and have no hardware counterpart.
   queue_entry_t: record
     kind: message_t;
     flow: flow_t;
+    victim: flow_t;
     backend: backend_t;
     sub: sub_t;
     generation: generation_t;
     index: entry_index_t;
     current: boolean;
     sequence: sequence_t;
+    victim_sequence: sequence_t;
   end;
 
   host_read_t: record
@@ -87,12 +105,6 @@ type
     filed: array [sub_t] of boolean;
     backend: array [sub_t] of backend_t;
     newest: sub_t;
-  end;
-
-  expected_t: record
-    known: boolean;
-    present: boolean;
-    backend: backend_t;
   end;
 
 var
@@ -158,10 +170,11 @@ function records_queued_for(flow: flow_t): boolean;
 begin
   for q: queue_index_t do
     if q < queue_count then
-      if queue[q].kind != READ then
-        if queue[q].flow = flow then
-          return true;
-        end;
+      if queue[q].kind != READ & queue[q].flow = flow then
+        return true;
+      end;
+      if queue[q].kind = REPLACEMENT & queue[q].victim = flow then
+        return true;
       end;
     end;
   end;
@@ -289,6 +302,64 @@ begin
   queue_count := queue_count + 1;
 end;
 
+procedure take_sequence(flow: flow_t; var sequence: sequence_t);
+begin
+  issued[flow] := (issued[flow] + 1) % 4;
+  sequence := issued[flow];
+end;
+
+-- Queue the record of an insert, delete or promotion, or release its slot
+procedure queue_record(operation: operation_record_t);
+var
+  entry: queue_entry_t;
+begin
+  if operation.message = NO_RECORD then
+    slots_held := slots_held - 1;
+    return;
+  end;
+  undefine entry;
+  entry.kind := operation.message;
+  if operation.message = DEMOTION then
+    entry.flow := operation.victim;
+  else
+    entry.flow := operation.flow;
+  end;
+  take_sequence(entry.flow, entry.sequence);
+  if operation.message != DELETION then
+    entry.backend := operation.backend;
+    entry.sub := operation.sub;
+    mark_stale(operation.victim);
+  end;
+  if operation.message = REPLACEMENT then
+    entry.victim := operation.victim;
+    take_sequence(operation.victim, entry.victim_sequence);
+  end;
+  enqueue(entry);
+end;
+
+-- Empty the outbound queue, losing the records that the host has not accepted
+procedure empty_queue();
+begin
+  queue_count := 0;
+  undefine queue;
+  accepted := 0;
+  slots_held := 0;
+  for f: flow_t do
+    issued[f] := 0;
+    applied[f] := 0;
+  end;
+end;
+
+procedure forget_expected();
+begin
+  for f: flow_t do
+    expected[f].known := false;
+    undefine expected[f].present;
+    undefine expected[f].backend;
+    undefine expected[f].may_be_lost;
+  end;
+end;
+
 -- Place an absent flow on chip
 procedure place(var operation: operation_record_t; flow: flow_t; backend: backend_t; placement: placement_t);
 var
@@ -408,6 +479,7 @@ begin
     expected[f].known := true;
     expected[f].present := false;
     undefine expected[f].backend;
+    expected[f].may_be_lost := false;
     issued[f] := 0;
     applied[f] := 0;
   end;
@@ -451,6 +523,8 @@ ruleset flow: flow_t do
     operation.kind := DELETE;
     operation.flow := flow;
     operation.message := DELETION;
+    operation.prior := expected[flow];
+    undefine operation.prior.may_be_lost;
     slots_held := slots_held + 1;
     chip[flow].present := false;
     undefine chip[flow].backend;
@@ -466,6 +540,7 @@ ruleset flow: flow_t do
     expected[flow].known := true;
     expected[flow].present := false;
     undefine expected[flow].backend;
+    expected[flow].may_be_lost := false;
     admit(operation);
   end;
 end;
@@ -483,11 +558,22 @@ ruleset flow: flow_t; backend: backend_t; placement: placement_t do
     operation.kind := INSERT;
     operation.flow := flow;
     operation.message := NO_RECORD;
+    operation.prior := expected[flow];
+    undefine operation.prior.may_be_lost;
     slots_held := slots_held + 1;
     if chip[flow].present then
       chip[flow].backend := backend;
     else
       place(operation, flow, backend, placement);
+    end;
+
+    -- remove the host's copy of the inserted flow
+    if INSERT_RECORD then
+      if operation.message = DEMOTION then
+        operation.message := REPLACEMENT;
+      else
+        operation.message := DELETION;
+      end;
     end;
     mark_stale(flow);
     for p: pipe_index_t do
@@ -500,6 +586,7 @@ ruleset flow: flow_t; backend: backend_t; placement: placement_t do
     expected[flow].known := true;
     expected[flow].present := true;
     expected[flow].backend := backend;
+    expected[flow].may_be_lost := false;
     admit(operation);
   end;
 end;
@@ -513,7 +600,7 @@ ruleset flow: flow_t do
     operation: operation_record_t;
   begin
     undefine operation;
-    operation.kind := INSERT;
+    operation.kind := EVICTION;
     operation.message := DEMOTION;
     operation.victim := flow;
     operation.backend := chip[flow].backend;
@@ -590,25 +677,8 @@ begin
   pipe_count := pipe_count - 1;
   undefine pipe[pipe_count];
 
-  -- queue the record of an insert, delete or promotion
   if operation.kind != LOOKUP then
-    if operation.message = NO_RECORD then
-      slots_held := slots_held - 1;
-    else
-      undefine entry;
-      entry.kind := operation.message;
-      if operation.message = DEMOTION then
-        entry.flow := operation.victim;
-        entry.backend := operation.backend;
-        entry.sub := operation.sub;
-        mark_stale(operation.victim);
-      else
-        entry.flow := operation.flow;
-      end;
-      issued[entry.flow] := (issued[entry.flow] + 1) % 4;
-      entry.sequence := issued[entry.flow];
-      enqueue(entry);
-    end;
+    queue_record(operation);
     return;
   end;
 
@@ -644,6 +714,39 @@ begin
   end;
 end;
 
+procedure check_order(flow: flow_t; sequence: sequence_t);
+var
+  distance: sequence_t;
+begin
+  distance := (sequence + 4 - applied[flow]) % 4;
+  assert distance != 2 "record lost or out of order";
+  applied[flow] := sequence;
+end;
+
+procedure file_copy(flow: flow_t; sub: sub_t; backend: backend_t);
+begin
+  -- Only the newest copy is ever answered, so drop the others to keep the
+  -- state space small.
+  if NEWEST_COPY then
+    for s: sub_t do
+      host_table[flow].filed[s] := false;
+    end;
+    undefine host_table[flow].backend;
+  end;
+  host_table[flow].filed[sub] := true;
+  host_table[flow].backend[sub] := backend;
+  host_table[flow].newest := sub;
+end;
+
+procedure remove_copies(flow: flow_t);
+begin
+  for s: sub_t do
+    host_table[flow].filed[s] := false;
+  end;
+  undefine host_table[flow].backend;
+  host_table[flow].newest := 0;
+end;
+
 -- Host side of the outbound crossing
 rule "host accepts an entry"
   !core_reset & !host_reset & !host_reset_seen & accepted < queue_count
@@ -651,7 +754,6 @@ rule "host accepts an entry"
 ==>
 var
   entry: queue_entry_t;
-  distance: sequence_t;
   location: -1..SUBTABLES-1;
 begin
   entry := queue[accepted];
@@ -671,29 +773,16 @@ begin
     return;
   end;
 
-  -- check the order of records
-  distance := (entry.sequence + 4 - applied[entry.flow]) % 4;
-  assert distance != 2 "record lost or out of order";
-  applied[entry.flow] := entry.sequence;
-
+  -- apply a record
+  check_order(entry.flow, entry.sequence);
   if entry.kind = DEMOTION then
-    -- Only the newest copy is ever answered, so drop the others to keep the
-    -- state space small.
-    if NEWEST_COPY then
-      for s: sub_t do
-        host_table[entry.flow].filed[s] := false;
-      end;
-      undefine host_table[entry.flow].backend;
-    end;
-    host_table[entry.flow].filed[entry.sub] := true;
-    host_table[entry.flow].backend[entry.sub] := entry.backend;
-    host_table[entry.flow].newest := entry.sub;
+    file_copy(entry.flow, entry.sub, entry.backend);
   else
-    for s: sub_t do
-      host_table[entry.flow].filed[s] := false;
-    end;
-    undefine host_table[entry.flow].backend;
-    host_table[entry.flow].newest := 0;
+    remove_copies(entry.flow);
+  end;
+  if entry.kind = REPLACEMENT then
+    check_order(entry.victim, entry.victim_sequence);
+    file_copy(entry.victim, entry.sub, entry.backend);
   end;
 end;
 
@@ -754,39 +843,56 @@ ruleset h: host_index_t do
   end;
 end;
 
--- Core reset
+-- Core reset. An operation that still gives its result as the reset starts
+-- is covered by the output stage firing just before it, and the others are
+-- not done.
 rule "core reset asserted"
   !draining & !core_reset
   & (host_reset_seen | !generation_in_flight(next_generation(generation)))
 ==>
 begin
   core_reset := true;
+  read_enable := false;
+
+  -- undo the operations cut off, youngest first
+  for p := PIPE_DEPTH - 1 to 0 by -1 do
+    if p < pipe_count & pipe[p].kind != LOOKUP then
+      slots_held := slots_held - 1;
+      if pipe[p].kind = INSERT | pipe[p].kind = DELETE then
+        expected[pipe[p].flow] := pipe[p].prior;
+      end;
+    end;
+  end;
+
+  -- empty the queue only at a joint reset
   if host_reset_seen then
     generation := 0;
+    empty_queue();
+    forget_expected();
   else
     generation := next_generation(generation);
+    if KEEP_QUEUE then
+      accepted := 0;
+    else
+      empty_queue();
+    end;
+    for f: flow_t do
+      if expected[f].known & expected[f].present then
+        expected[f].may_be_lost := true;
+      end;
+    end;
   end;
-  read_enable := false;
   age_reads();
+
+  -- clear the table, pipeline and tracker
   for f: flow_t do
     chip[f].present := false;
     undefine chip[f].backend;
     undefine chip[f].sub;
-    expected[f].known := false;
-    undefine expected[f].present;
-    undefine expected[f].backend;
   end;
   clear_pipe();
-  slots_held := 0;
   for t: entry_index_t do
     clear_tracker_entry(tracker[t]);
-  end;
-  queue_count := 0;
-  undefine queue;
-  accepted := 0;
-  for f: flow_t do
-    issued[f] := 0;
-    applied[f] := 0;
   end;
 end;
 
@@ -822,6 +928,8 @@ begin
   host_reset_seen := true;
   if core_reset then
     generation := 0;
+    empty_queue();
+    forget_expected();
   else
     generation := next_generation(generation);
     for t: entry_index_t do
@@ -846,7 +954,7 @@ begin
   host_reset_seen := false;
 end;
 
-invariant "every flow is on chip or in the host table with its latest backend"
+invariant "every flow has its latest backend or is lost at a core reset"
   !quiescent()
   | forall f: flow_t do
       !expected[f].known
@@ -854,6 +962,8 @@ invariant "every flow is on chip or in the host table with its latest backend"
          & ((chip[f].present & chip[f].backend = expected[f].backend)
             | (!chip[f].present & host_location(f) >= 0
                & host_table[f].backend[host_location(f)] = expected[f].backend)))
+      | (expected[f].present & expected[f].may_be_lost
+         & !chip[f].present & host_location(f) < 0)
       | (!expected[f].present & !chip[f].present
          & forall s: sub_t do !host_table[f].filed[s] end)
     end;
@@ -866,5 +976,7 @@ begin
   draining := true;
 end;
 
+-- Only states after traffic stops are checked, because every state before
+-- it reaches one of them through "traffic stops".
 liveness "work always drains"
-  draining & quiescent();
+  !draining | quiescent();
