@@ -114,7 +114,7 @@ Review of the host protocol and aging
      - A flow is demoted from sub-table 0 with backend B1, inserted again with B2 into sub-table 1 and demoted from there. The host holds two copies, and a read answered from the first location that holds one returns B1.
      - high
      - The host answers with the copy that it filed last and keeps its copies when it answers (Flow engine interface, "Records to the host").
-     - Message model (ownership), whose first version found this case, and the bench run ``demote2``.
+     - Message model (ownership), whose first version found this case, and the bench run ``demote2``. Since R37 the insert's record removes the first copy, so the case no longer arises, and the run ``host_protocol_first_copy`` passes with a host that answers from the first location.
    * - R18
      - With every lookup missing, the tracker offers the lowest responded entry first, and entries with high indices wait hundreds of cycles for promotion while low entries keep cycling.
      - low
@@ -258,3 +258,53 @@ Both levels were routed and signed off one run at a time before the block was bu
      - low
      - No fix. The stage's decisions after the hold swaps rest on those readings, so a repair there may act on a wrong figure; the reading after the sizing step and the final extraction agree (+19.6 ps). Listed as a weakness of the ECO.
      - The top's final report and sign-off (run clean-2).
+
+Review of the insert records and the queue across a core reset
+---------------------------------------------------------------
+
+Every insert now sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. The change was reviewed in the same way, with the requirements and the two specifications only. The review found the ordering of the insert's record against reads, promotions and stale marking sound, and found that a given result always has its record queued and that the victim slots settle across a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R37
+     - The host holds F, which is promoted and then written by an insert that hits. A delete of G waits in the outbound queue while the host holds ``dma_out_ready`` low. A core reset discards the queue and sweeps the table, so F comes back from the host with its old backend and G comes back after its acknowledged delete.
+     - high
+     - Every insert sends a delete record of its flow, or a replacement record when it evicts. The queue, its staging register and the top's delay line of write operations are cleared only by a joint reset, so records are sent after a core reset alone.
+     - ``resetstale`` and ``resettraffic`` runs. Message model across a core reset alone.
+   * - R38
+     - A host reset that ends a few host cycles before ``rst_n`` falls is seen by the core side through its synchronizer while ``rst_n`` is low, so the two resets count as joint and the queue is emptied, though at the pins they never overlap.
+     - high
+     - No change to the detection. The Flow engine interface states the window in which two resets count as joint (the core reset and the crossing's handshake after it, plus the synchronizer), and that a joint reset loses unaccepted records. The loss at a joint reset stays open in ``signoff/pending``.
+     - Not covered by a bench run (``joint_reset_records`` in ``signoff/pending``).
+   * - R39
+     - At power-up, a core reset alone leaves the queue's pointers and counts unknown, since only a joint reset clears them.
+     - medium
+     - The first reset after power-up must be joint, with both clocks running (Flow engine interface, "Resets"; integration guide, power-on steps).
+     - ``make four-state`` (both resets together).
+   * - R40
+     - G is demoted from sub-table 1 and filed at (s, 1, i, f). F has the same shard and fingerprint and the same sub-table 1 index, and is inserted on chip elsewhere. F's delete record removes G's host copy, so G misses.
+     - low
+     - Accepted: such flows are already indistinguishable on chip, and a delete of F removed G's copy before. The interface states that the host can't tell them apart either, and that the other flow then misses.
+     - Reasoning only.
+   * - R41
+     - With 30% inserts on both pipes, about 0.56 records a cycle are offered, above the host link's 0.455, so the victim slots fill and the pipes stall below the 1.875 - 0.234 r estimate.
+     - medium
+     - The specification's throughput section and the interface's sustained rate state the link bound on inserts, deletes, evicting promotions and reads. The lookup rate target is for lookups and is unchanged.
+     - ``workload`` run, figure ``lookups_per_kcycle``.
+   * - R42
+     - "Victim queue full, lookups go on" is false for the pipe whose insert waits, since requests of one pipe keep their order. The rule to enable host reads only after every read from before the last core reset is answered can't be followed once reads stay queued through the reset.
+     - medium
+     - The row says that the lookups behind the insert wait too. The rule applies after a joint reset only, since the advanced generation drops late responses after a reset of one domain.
+     - Text only.
+   * - R43
+     - An insert or delete admitted two cycles before ``rst_n`` is sampled low gets no result, and its record may or may not be sent, depending on when its shard sees the reset.
+     - medium
+     - The interface states that a record is sent for every operation whose result is given, and that the flow of one ended without a result has its value before or after the operation.
+     - ``resettraffic`` run.

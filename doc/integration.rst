@@ -156,11 +156,11 @@ Both resets are synchronous and active low. Hold each one low for at least 4 cyc
    * - Reset
      - What you see
    * - ``rst_n`` alone
-     - Results already in flight can appear for up to 3 cycles after ``rst_n`` is first sampled low. ``ingN_ready`` stays low while the tables are cleared and rises at most 160 core cycles after ``rst_n`` rises. ``EPOCH`` returns to 65,536 and ``CONTROL`` to 0, which disables host reads. Queued host records are discarded. ``dma_in_ready`` and ``dma_out_valid`` fall within 4 host cycles and stay low until the host side has seen the end of the core reset. The read generation advances.
+     - Results already in flight can appear for up to 3 cycles after ``rst_n`` is first sampled low. ``ingN_ready`` stays low while the tables are cleared and rises at most 160 core cycles after ``rst_n`` rises. ``EPOCH`` returns to 65,536 and ``CONTROL`` to 0, which disables host reads. Queued host records and read requests are kept and sent after the reset. ``dma_in_ready`` and ``dma_out_valid`` fall within 4 host cycles and stay low until the host side has seen the end of the core reset. The read generation advances.
    * - ``host_rst_n`` alone
      - Lookups, inserts and deletes go on while victim slots remain. No host read starts until the host side is up again. Records that the host had not accepted are sent again, so a record can reach the host twice. ``dma_in_ready`` and ``dma_out_valid`` stay low until both domains are out of reset. The read generation advances.
    * - Both together
-     - As for each reset alone, except that the read generation is cleared to 0.
+     - As for each reset alone, except that the read generation is cleared to 0, and the outbound queue is emptied, so records that the host had not accepted are lost.
 
 The core side treats the resets as joint when it sees both asserted at the same time, the host reset through its synchronizer. The host reset takes up to one host cycle and three core cycles to arrive there, so keep both low together for at least 4 host cycles.
 

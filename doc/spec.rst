@@ -8,7 +8,7 @@ What you can see at the ports (formats, operations, ordering, contention and res
 Design
 ------
 
-A request enters on one of two ingress pipes at the west end of the spine, is hashed once and is granted to the shard named by its hash. The shard reads the four candidate buckets, compares the eight fingerprints and, for an insert, delete, promotion or aging operation, writes the changed bucket back four cycles after its read. The result returns along the spine to the result port of its pipe at the east end. Misses, demotions and deletes go to the host subsystem (``flow_host``) in the spine centre, under the DMA pins.
+A request enters on one of two ingress pipes at the west end of the spine, is hashed once and is granted to the shard named by its hash. The shard reads the four candidate buckets, compares the eight fingerprints and, for an insert, delete, promotion or aging operation, writes the changed bucket back four cycles after its read. The result returns along the spine to the result port of its pipe at the east end. Misses, and the records of inserts, deletes and evictions, go to the host subsystem (``flow_host``) in the spine centre, under the DMA pins.
 
 Ingress and hash
 ^^^^^^^^^^^^^^^^
@@ -74,12 +74,12 @@ A delete writes its first match to 0 and always raises ``vic_valid`` with ``vic_
 Result crossbar
 ^^^^^^^^^^^^^^^
 
-At admission the top puts the tag, operation, shard and hash of each pipe's request into a delay line for that pipe. Seven cycles later the result crossbar at the east end picks the ``rsp_`` outputs of the recorded shard into the result port register (cycle 9). No register lies between the shard's output pins and the result port register. That path is estimated at 336 ps with derates, inside the shard's 600 ps output budget. For an insert, delete or promotion at its output stage, the top adds the shard number to the shard's ``vic_`` outputs, formats the host record and passes it to ``flow_host`` in the same cycle. The status is set to 2 when the shard raises ``vic_valid`` without ``vic_delete`` for an insert, and to 1 when the tracker reports that the miss started a host read.
+At admission the top puts the tag, operation, shard and hash of each pipe's request into a delay line for that pipe. Seven cycles later the result crossbar at the east end picks the ``rsp_`` outputs of the recorded shard into the result port register (cycle 9). No register lies between the shard's output pins and the result port register. That path is estimated at 336 ps with derates, inside the shard's 600 ps output budget. For an insert, delete or promotion at its output stage, the top adds the shard number to the shard's ``vic_`` outputs, formats the host record and passes it to ``flow_host`` in the same cycle. The delay line of write operations also holds each one's fingerprint, because the record of an insert carries the inserted flow's full hash (a delete record, or a replacement record when the shard evicts), while the shard returns only the evicted entry's fingerprint. An insert gets its record only when the shard answers it (``rsp_valid``), so that a shard caught by a core reset sends no record built from stale outputs. The status is set to 2 when the shard raises ``vic_valid`` without ``vic_delete`` for an insert, and to 1 when the tracker reports that the miss started a host read.
 
 Host subsystem
 ^^^^^^^^^^^^^^
 
-``flow_host`` holds the tracker, the outbound queue with its victim slots, the two crossing FIFOs and the host-side DMA logic.
+``flow_host`` holds the tracker, the outbound queue with its victim slots, the two crossing FIFOs, the reset handshake between the domains (``host_link``) and the host-side DMA logic.
 
 The tracker has 16 entries and an 8-bit read generation. A read tag is ``{generation, entry index}``.
 
@@ -96,7 +96,7 @@ The top passes the hash of each lookup one cycle before its result is formed (ad
 
 Each admitted insert and delete is compared with all 16 entries in its admission cycle. Each demotion is compared at its output stage by shard, index in the evicting sub-table and fingerprint. A match marks the entry stale. A response is written into its entry as soon as it crosses into the core domain. With found = 0 the entry is freed, and with found = 1 it becomes responded. The lowest responded entry that is not stale is offered to the arbiter as the promotion candidate, a stale one is freed without a promotion, and the entry is freed when its promotion is admitted.
 
-The outbound queue has 32 entries in arrival order. Records and read requests wait one cycle in a staging register before they are written, so the late record from a shard's output stage and the late miss drive no entry enable directly. 16 are victim slots, reserved when an insert, delete or promotion is admitted and held until the host side has accepted the record on ``dma_out``, which the host side reports back through the crossing. A slot is released early when the operation reaches its output stage without a record. The other 16 hold read requests, which the tracker bounds. The queue feeds one entry per cycle into the outbound crossing FIFO and keeps every record until its acceptance is reported, so records not yet accepted at a host reset are sent again.
+The outbound queue has 32 entries in arrival order. Records and read requests wait one cycle in a staging register before they are written, so the late record from a shard's output stage and the late miss drive no entry enable directly. 16 are victim slots, reserved when an insert, delete or promotion is admitted and held until the host side has accepted the record on ``dma_out``, which the host side reports back through the crossing. A slot is released early when the operation reaches its output stage without a record. The other 16 hold read requests, which the tracker's count of unaccepted reads bounds. The queue feeds one entry per cycle into the outbound crossing FIFO and keeps every record until its acceptance is reported, so records not yet accepted at a reset of either domain alone are sent again. Its pointers, counts and staging register, and the top's delay line of write operations that settles the victim slots, are cleared only by a joint reset (``queue_rst_n`` from ``host_link``). The delay-line entry of an operation caught by a core reset therefore still reaches the output-stage cycle and settles its slot, and its record is queued whenever its result was given. The acceptance reports still in the crossing at a reset of either domain are lost, which is why records can be sent twice.
 
 Both crossings are dual-clock FIFOs with Gray-coded pointers, each pointer bit passed through the two-flop synchronizer wrapper ``sync_bit``. Data is read only behind a synchronized pointer.
 
@@ -109,7 +109,7 @@ The configuration registers ``EPOCH`` and ``CONTROL`` (Flow engine interface, "C
 
 The shard has no epoch input and doesn't choose the cycles for aging. The top owns the busy schedule and no ready runs back from a shard, so a shard that chose its own cycles could collide with a request that the top had already admitted. The top therefore schedules aging like any other RMW.
 
-A sweep costs 2,048 operations per epoch of at least 65,536 cycles, at most 0.031 per cycle. With both pipes offering uniformly hashed lookups, a shard is wanted in about a quarter of all cycles, so a sweep completes within a few hundred cycles. Traffic that keeps one shard busy for most of an epoch can delay its sweep. A sweep that is still running when the next epoch begins runs to its end, and that shard skips the new sweep.
+A sweep costs 2,048 operations per epoch of at least 65,536 cycles, at most 0.031 per cycle. With both pipes offering uniformly hashed lookups, a shard is wanted in about a quarter of all cycles, so a sweep still ends within a small fraction of an epoch. Traffic that keeps one shard busy for most of an epoch can delay its sweep. A sweep that is still running when the next epoch begins runs to its end, and that shard skips the new sweep.
 
 Pipeline and latency
 --------------------
@@ -138,6 +138,8 @@ Throughput
 With both pipes offering uniformly hashed lookups, both pick the same shard in about 1 cycle in 8, and one of them waits. Pure lookups therefore sustain about 2 - 1/8 = 1.875 per cycle.
 
 Each RMW takes the macro cycle that a request admitted to its shard 4 cycles later would use. That cycle is lost to the lookups that would have used it, on average 1.875/8 = 0.234. For r RMW operations per cycle the rate is about 1.875 - 0.234 r.
+
+Every insert, delete, evicting promotion and host read sends one entry over the host link, which carries one a host cycle (0.455 a core cycle). Inserts and deletes beyond that share wait for victim slots and stall their pipe, so the rate above holds only while r stays within it.
 
 When every lookup misses, promotions could arrive at the rate of the host link, 0.455 per core cycle, and the rate would fall to 1.77. The cap of one promotion every 4 cycles limits r to 0.25, and the sweep adds at most 0.031, so the rate stays at about 1.875 - 0.234 x 0.281 = 1.81, above the 1.8 target. The sub-table count doesn't enter this figure.
 
@@ -224,7 +226,7 @@ In the first cycle after its registered reset is released, each shard starts wri
 Resets of one domain and of both
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The read generation is the one core register that a core reset alone doesn't clear. It is what keeps a response to a read from before the reset from matching a new read.
+The read generation and the outbound queue, with its staging register and the top's delay line of write operations, are the core registers that a core reset alone doesn't clear. The generation keeps a response to a read from before the reset from matching a new read, and the queue keeps records that the host has not yet accepted.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +237,7 @@ The read generation is the one core register that a core reset alone doesn't cle
      - Host side and crossings
      - Tracker and generation
    * - Core alone
-     - The core registers are cleared and the tables are swept. ``EPOCH`` returns to 65,536 and ``CONTROL`` to 0, which disables host reads. Queued records are discarded.
+     - The core registers are cleared and the tables are swept. ``EPOCH`` returns to 65,536 and ``CONTROL`` to 0, which disables host reads. Queued records and read requests are kept and sent once the host side sees the reset end.
      - Both halves of each crossing FIFO are reset through the synchronized handshake. ``dma_in_ready`` and ``dma_out_valid`` stay low until the end of the core reset is seen on the host side.
      - All entries are freed, and the generation advances by one.
    * - Host alone
@@ -243,11 +245,11 @@ The read generation is the one core register that a core reset alone doesn't cle
      - The host side and both halves of each crossing FIFO are reset. ``dma_in_ready`` and ``dma_out_valid`` stay low until both domains are out of reset.
      - All entries are freed once the core side sees the reset, and the generation advances by one. Responses to earlier reads are dropped.
    * - Both together
-     - As for a core reset.
+     - As for a core reset, except that the outbound queue is emptied and its records are lost.
      - As for a host reset.
      - All entries are freed, and the generation is cleared to 0.
 
-The core side treats the resets as joint when it sees both asserted at the same time, the host reset through its synchronizer. After a joint reset, old tags can match again, so ``CONTROL`` resets to 0 and you must not enable host reads until the host has answered or discarded every earlier read. A response that finds no waiting entry of the current generation is dropped.
+The core side treats the resets as joint when it sees the host reset, through its synchronizer, while ``rst_n`` is low or before the crossing is back up after a core reset. Resets that are apart at the pins by less than that handshake (at most 12 host cycles after ``rst_n`` rises, plus 1 host and 3 core cycles for the synchronizer) can therefore count as joint. Only a joint reset clears the outbound queue, so the first reset after power-up must be joint, with both clocks running. After a joint reset, old tags can match again, so ``CONTROL`` resets to 0 and you must not enable host reads until the host has answered or discarded every earlier read. A response that finds no waiting entry of the current generation is dropped.
 
 Size
 ----
