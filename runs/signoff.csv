@@ -23,7 +23,7 @@ flow_shard,excepted_endpoints,0
 flow_shard,exceptions,2
 flow_shard,hold_slack_ns,0.017063
 flow_shard,period_ns,0.909
-flow_shard,power_mw,50.3969
+flow_shard,power_mw,50.1722
 flow_shard,setup_slack_ns,0.118495
 flow_shard,synth_cells,6487
 flow_shard,timed_endpoints,7176

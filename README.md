@@ -6,15 +6,17 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ## Status
 
-The block is signed off on its current flow. Run clean-2 built both levels from a clean checkout to GDS, with the shard's clock gates split into copies of at most 16 registers (commit bb104a6) and the top's early clock leaves trimmed to within 40 ps of the latest (commit 77eb7a6, after the first top build on the split gates missed setup at global routing; the build went on in the same build folder). Its sign-off gave SIGNOFF PASS on the shard (28 checks, commit 16f284a) and on the top (29 checks, the die-area goals included, commit 3eb308f), both with `--record`. Every project check passed on the same build: flat timing in both modes at SS and FF, flat timing on the merged layout, clock insertion and skew at SS and FF, the SLVT share, the 256x64 search, the scan shift through all 37 chains (commit 3b5c729, which adds the model of the shard's `ICGx5` gate copies), the four-state reset check and the floorplan check. These steps of `make signoff` ran as separate commands side by side, not as one `make signoff`; run clean-1 (commit e049659, the shard of run shard-2d) is the last single `make signoff` on record. The details are in `runs/clean-2.rst`.
+The block is not signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert now sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. The bench (16 of 16 items, with the new runs `resetstale` and `resettraffic`), coverage (100% of lines and branches), mutants, the four-state reset check and the message model pass on it, and CI passes on commit 83564ae. The shard's RTL and netlist are unchanged: its rebuild on this RTL gave SIGNOFF PASS (29 checks, with `--record`) and equals the committed views. The top's new layout (run reset-1) was routed globally at -18.6 ps setup and +10.2 ps hold, but its detailed routing had not finished when the session ended, so the top of this RTL has no GDS, sign-off or project checks yet, and its committed views are still those of run clean-2. The details are in `runs/reset-1.rst`.
 
-Two items stay open in `signoff/pending`, neither of which fails a check of the specification's limits: two mutant survivors that no bench check can reach, and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half.
+The last complete sign-off is run clean-2, of the RTL before commit 49d3693: SIGNOFF PASS on the shard (28 checks, commit 16f284a) and on the top (29 checks, commit 3eb308f), and every project check on the same build. Those steps of `make signoff` ran as separate commands side by side; run clean-1 (commit e049659) is the last single `make signoff` on record. The figures below are run clean-2's where the new layout has none.
 
-RTL freeze is declared at commit 12fbabf, the last commit that changed `rtl/`. From there on, a change to the RTL names in its commit message the report, review finding or failing test that calls for it.
+Four items stay open in `signoff/pending`: the top of the current RTL, which is not yet built and signed off; a joint reset, which still loses the records that the host had not accepted; two mutant survivors that no bench check can reach; and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half.
+
+RTL freeze is declared at commit 12fbabf. Since then the RTL has changed once, at commit 49d3693, for the stale host copies after a core reset that the bench runs `resetstale` and `resettraffic` show (review finding R37). A change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
 ## Targets
 
-Every figure comes from run clean-2 (record `runs/clean-2.rst`): the build of commit 77eb7a6 from a clean checkout, the sign-off of commits 16f284a (shard) and 3eb308f (top), and the checks on the same build. Power and IR figures rest on the SRAM's typical-only view and are estimates.
+The bench figures, the shard's sign-off and the top's synthesis come from the current RTL (commit 49d3693 and later: the bench and coverage in CI, the shard's sign-off of run reset-1). Every other figure comes from run clean-2 (record `runs/clean-2.rst`): the build of commit 77eb7a6 from a clean checkout, the sign-off of commits 16f284a (shard) and 3eb308f (top), and the checks on the same build, on the RTL before commit 49d3693. Power and IR figures rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -33,7 +35,7 @@ Every figure comes from run clean-2 (record `runs/clean-2.rst`): the build of co
 | Shard utilization | 52% | 51.3% routed |
 | Channels between shards | at most 12 um | 11.83 um |
 | Die area | shard 8,060 um2, top 112,600 um2 | 8,051 and 112,510 um2 (100.06 x 80.46 and 474.61 x 237.06 um) |
-| Cells | shard 13,000, top 32,000 | 6,487 and 31,595 synthesized; 7,883 and 44,553 placed and routed |
+| Cells | shard 13,000, top 32,000 | 6,487 and 31,073 synthesized (current RTL); 7,883 and 44,553 placed and routed (run clean-2) |
 | Layers | shard M1 to M6, top M1 to M7 | shard routed on M2 to M6, top on M2 to M7 |
 | Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.29% VDD and 0.33% VSS; top 1.14% VDD and 1.08% VSS (estimates: typical-only SRAM power) |
 | Power on the workload bench at TT | none | 428.4 mW, of which the shards 50.4 mW each (estimate) |
@@ -42,7 +44,7 @@ Every figure comes from run clean-2 (record `runs/clean-2.rst`): the build of co
 
 ## Release 1.1
 
-Release 1.1 is the build of run clean-2, whose views are committed at commit 3eb308f. `signoff run --release` gave SIGNOFF PASS on the shard (29 checks) and on the top (30 checks) on that run's databases, each with an output folder of its own; both are recorded in `runs/clean-2.rst`. Release 1.0 was commit e049659's build of run clean-1, whose shard had the earlier clock tree. Chip integration receives the hand-off folders below, the constraints and `scripts/trim_kit.py`.
+Release 1.1 is the build of run clean-2, whose views are committed at commit 3eb308f. It predates the RTL change of commit 49d3693, so it still has the stale host copies after a core reset; no release has been made of the current RTL. `signoff run --release` gave SIGNOFF PASS on the shard (29 checks) and on the top (30 checks) on that run's databases, each with an output folder of its own; both are recorded in `runs/clean-2.rst`. Release 1.0 was commit e049659's build of run clean-1, whose shard had the earlier clock tree. Chip integration receives the hand-off folders below, the constraints and `scripts/trim_kit.py`.
 
 ## Hand-off views
 
