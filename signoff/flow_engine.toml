@@ -76,18 +76,15 @@ reason = "an inbound FIFO word is read only behind the synchronized write pointe
 [[allow]]
 what = "constant_output"
 names = [
-  "dma_out_data[63]", "dma_out_data[78]", "dma_out_data[79]", "dma_out_data[80]", "dma_out_data[81]",
-  "dma_out_data[82]", "dma_out_data[83]", "dma_out_data[84]", "dma_out_data[85]", "dma_out_data[86]",
-  "dma_out_data[87]", "dma_out_data[88]", "dma_out_data[89]", "dma_out_data[90]", "dma_out_data[91]",
-  "dma_out_data[92]", "dma_out_data[93]", "dma_out_data[94]", "dma_out_data[95]", "dma_out_data[96]",
-  "dma_out_data[97]", "dma_out_data[98]", "dma_out_data[99]", "dma_out_data[100]", "dma_out_data[101]",
-  "dma_out_data[102]", "dma_out_data[103]", "dma_out_data[104]", "dma_out_data[105]", "dma_out_data[106]",
-  "dma_out_data[107]", "dma_out_data[108]", "dma_out_data[109]", "dma_out_data[110]", "dma_out_data[111]",
-  "dma_out_data[112]", "dma_out_data[113]", "dma_out_data[114]", "dma_out_data[115]", "dma_out_data[116]",
-  "dma_out_data[117]", "dma_out_data[118]", "dma_out_data[119]", "dma_out_data[120]", "dma_out_data[121]",
-  "dma_out_data[122]", "dma_out_data[123]", "dma_out_data[126]", "dma_out_data[127]"
+  "dma_out_data[63]", "dma_out_data[94]", "dma_out_data[95]", "dma_out_data[96]", "dma_out_data[97]",
+  "dma_out_data[98]", "dma_out_data[99]", "dma_out_data[100]", "dma_out_data[101]", "dma_out_data[102]",
+  "dma_out_data[103]", "dma_out_data[104]", "dma_out_data[105]", "dma_out_data[106]", "dma_out_data[107]",
+  "dma_out_data[108]", "dma_out_data[109]", "dma_out_data[110]", "dma_out_data[111]", "dma_out_data[112]",
+  "dma_out_data[113]", "dma_out_data[114]", "dma_out_data[115]", "dma_out_data[116]", "dma_out_data[117]",
+  "dma_out_data[118]", "dma_out_data[119]", "dma_out_data[120]", "dma_out_data[121]", "dma_out_data[122]",
+  "dma_out_data[123]", "dma_out_data[127]"
 ]
-reason = "bits 63, 78 to 123, 126 and 127 of a record to the host belong to no field of any record kind and are 0"
+reason = "bits 63, 94 to 123 and 127 of a record to the host belong to no field of any record kind and are 0"
 
 [[allow]]
 what = "unread_input"
