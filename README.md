@@ -2,45 +2,46 @@
 
 The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chip SRAM and leaves cold ones in a host-memory table. Two ingress pipes each offer one 104-bit five-tuple key per cycle. The top (`flow_engine`) hashes each key once and sends it to one of eight identical hardened shard partitions (`flow_shard`), each a 4-way d-left table on eight 128x64 SRAM macros, 64 macros and 16,384 flows in all. Misses are read from the host, and evicted flows are written back to it, over a 128-bit DMA interface in its own 500 MHz clock domain. The block is built for ASAP7 at 1.1 GHz.
 
-![Routed top with its eight shards, run clean-2](runs/pictures/clean-2-small.png)
+![Routed top with its eight shards, run reset-2](runs/pictures/reset-2-small.png)
 
 ## Status
 
-The block is not signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert now sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. The bench (16 of 16 items, with the new runs `resetstale` and `resettraffic`), coverage (100% of lines and branches), mutants, the four-state reset check and the message model pass on it, and CI passes on commit 83564ae. The shard's RTL and netlist are unchanged: its rebuild on this RTL gave SIGNOFF PASS (29 checks, with `--record`) and equals the committed views. The top's new layout (run reset-1) was routed globally at -18.6 ps setup and +10.2 ps hold, but its detailed routing had not finished when the session ended, so the top of this RTL has no GDS, sign-off or project checks yet, and its committed views are still those of run clean-2. The details are in `runs/reset-1.rst`.
+The block is not signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. In run reset-2 (record `runs/reset-2.rst`) the top of that RTL was routed to no violation and closed setup and hold, but its sign-off fails on one check, electrical: 30 pins at FF (24 at SS and TT) are over the 320 ps slew limit, worst 359.1 ps, nearly all on the scan enable of the outbound queue's and the tracker's clock gates, which one buffer drives across the spine. Every other check of the top's sign-off passed on commit 34f27a2. The shard's RTL and netlist are unchanged; its rebuild of run reset-1 gave SIGNOFF PASS (29 checks, with `--record`, commit 83564ae) and equals the committed views. Flat timing (func at SS +11.77 ps setup, at FF +9.64 ps hold), the SLVT share, the 256x64 search, the floorplan check and the scan shift of both levels passed on the reset-2 build; the merged-layout timing was not run on it. The committed views of the top are run reset-2's.
 
-The last complete sign-off is run clean-2, of the RTL before commit 49d3693: SIGNOFF PASS on the shard (28 checks, commit 16f284a) and on the top (29 checks, commit 3eb308f), and every project check on the same build. Those steps of `make signoff` ran as separate commands side by side; run clean-1 (commit e049659) is the last single `make signoff` on record. The figures below are run clean-2's where the new layout has none.
+The last complete sign-off of both levels is run clean-2, of the RTL before commit 49d3693 (SIGNOFF PASS on the shard, 28 checks, and the top, 29 checks).
 
-Four items stay open in `signoff/pending`: the top of the current RTL, which is not yet built and signed off; a joint reset, which still loses the records that the host had not accepted; two mutant survivors that no bench check can reach; and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half.
+Four items stay open in `signoff/pending`: the top's slew on the current RTL; a joint reset, which still loses the records that the host had not accepted; two mutant survivors that no bench check can reach; and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half.
 
 RTL freeze is declared at commit 12fbabf. Since then the RTL has changed once, at commit 49d3693, for the stale host copies after a core reset that the bench runs `resetstale` and `resettraffic` show (review finding R37). A change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
 ## Targets
 
-The bench figures, the shard's sign-off and the top's synthesis come from the current RTL (commit 49d3693 and later: the bench and coverage in CI, the shard's sign-off of run reset-1). Every other figure comes from run clean-2 (record `runs/clean-2.rst`): the build of commit 77eb7a6 from a clean checkout, the sign-off of commits 16f284a (shard) and 3eb308f (top), and the checks on the same build, on the RTL before commit 49d3693. Power and IR figures rest on the SRAM's typical-only view and are estimates.
+Figures marked reset-2 come from run reset-2 (record `runs/reset-2.rst`): the current RTL (commit 49d3693 and later), the top routed from commit ec98d07 and signed off on commit 34f27a2, with the shard of run reset-1 (signed off on commit 83564ae). Figures marked clean-2 come from run clean-2 (record `runs/clean-2.rst`), on the RTL before commit 49d3693, where run reset-2 did not measure them. Power and IR figures rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles (sign-off bench, `workload`) |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (sign-off bench, `workload`) |
-| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | +118.5 ps, to an output port (+210.3 ps between registers) |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | +19.6 ps; flat with both levels' parasitics +11.14 ps, on the merged layout +9.65 ps |
-| Host clock 2 ns | setup slack at least 0 | met in sign-off's setup check of both clocks (worst of all +19.6 ps) |
-| Hold at SS and FF | slack at least 0 | shard +17.1 ps at FF; top +3.4 ps at FF and +18.5 ps at SS; flat +3.37 ps at FF and +18.45 ps at SS in both modes |
-| Core insertion delay | at most 595 ps, skew 100 ps | 375.4 to 445.6 ps, skew 70.3 ps at SS; 241.2 to 292.0 ps, skew 50.8 ps at FF (flat, 18,424 flop and macro clock pins) |
-| Shard's share of the insertion delay | at most 200 ps | 138.8 to 160.8 ps at SS (the shard's final report) |
-| Host insertion delay | at most 350 ps | 202.6 to 217.8 ps at SS |
-| Port skew at the port registers | at most 45.45 ps (core), 100 ps (host) | 27.3 ps and 8.9 ps at SS |
-| Clock slew | at most 60 ps | 47.7 ps at TT |
-| SLVT share | at most 35% of instances | 10.7% of 107,617 cells |
-| Shard utilization | 52% | 51.3% routed |
-| Channels between shards | at most 12 um | 11.83 um |
+| Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | reset-1: +118.5 ps, to an output port (+210.3 ps between registers) |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | reset-2: sign-off's slack check passes (30 of 30 items); ECO +20.0 ps; flat with both levels' parasitics +11.77 ps. Merged layout not run on reset-2 (clean-2: +9.65 ps) |
+| Host clock 2 ns | setup slack at least 0 | reset-2: met in sign-off's slack check of both clocks |
+| Hold at SS and FF | slack at least 0 | reset-2: shard +17.1 ps at FF; top passes sign-off's slack check, ECO +9.6 ps at FF; flat func +9.64 ps at FF and +26.25 ps at SS, shift +17.61 ps at SS |
+| Core insertion delay | at most 595 ps, skew 100 ps | reset-2: 387.4 to 442.8 ps, skew 55.4 ps at SS; 254.7 to 290.0 ps, skew 35.3 ps at FF (flat, 18,692 flop and macro clock pins) |
+| Shard's share of the insertion delay | at most 200 ps | reset-1: 138.8 to 160.8 ps at SS (the shard's final report) |
+| Host insertion delay | at most 350 ps | reset-2: 175.9 to 197.2 ps at SS (flat) |
+| Port skew at the port registers | at most 45.45 ps (core), 100 ps (host) | clean-2: 27.3 ps and 8.9 ps at SS; reset-2: sign-off's slack check passes |
+| Clock slew | at most 60 ps | clean-2: 47.7 ps at TT |
+| Slew | at most 320 ps | reset-2: **missed** at the top, 30 pins over at FF, worst 359.1 ps on a clock gate's scan-enable pin (sign-off's electrical check; `signoff/pending`) |
+| SLVT share | at most 35% of instances | reset-2: 9.6% of 106,508 cells |
+| Shard utilization | 52% | reset-1: 51.3% routed |
+| Channels between shards | at most 12 um | reset-2: 11.83 um (`make check-floorplan`) |
 | Die area | shard 8,060 um2, top 112,600 um2 | 8,051 and 112,510 um2 (100.06 x 80.46 and 474.61 x 237.06 um) |
-| Cells | shard 13,000, top 32,000 | 6,487 and 31,073 synthesized (current RTL); 7,883 and 44,553 placed and routed (run clean-2) |
-| Layers | shard M1 to M6, top M1 to M7 | shard routed on M2 to M6, top on M2 to M7 |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | shard 0.29% VDD and 0.33% VSS; top 1.14% VDD and 1.08% VSS (estimates: typical-only SRAM power) |
-| Power on the workload bench at TT | none | 428.4 mW, of which the shards 50.4 mW each (estimate) |
-| No 256x64 macro | none anywhere | none in the trimmed kit, both levels' netlists, databases, GDS and views, searched under both names |
-| Scan chains | every chain shifts | 37 of 37 chains shift on the final netlists |
+| Cells | shard 13,000, top 32,000 | 6,487 and 31,073 synthesized; 7,883 and 43,444 placed and routed (reset-2) |
+| Layers | shard M1 to M6, top M1 to M7 | reset-2: shard routed on M2 to M6, top on M2 to M7 |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | reset-1: shard 0.29% VDD and 0.33% VSS; reset-2: top 1.13% VDD and 1.08% VSS (estimates: typical-only SRAM power) |
+| Power on the workload bench at TT | none | clean-2: 428.4 mW, of which the shards 50.4 mW each; reset-1: shard 50.17 mW (estimates) |
+| No 256x64 macro | none anywhere | reset-2: none in the trimmed kit, both levels' netlists, databases, GDS and views, searched under both names |
+| Scan chains | every chain shifts | reset-2: 37 of 37 chains of the top and the shard's 4 shift on the final netlists |
 
 ## Release 1.1
 
