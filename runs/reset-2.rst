@@ -71,7 +71,7 @@ The replacement record of commit 49d3693 carries the evicted fingerprint in bits
             note: the deck ran on 231 of the die's 1152 windows; --seed draws others
     PASS  ir           2 of 2 items passed, 2557 s
 
-The static drop read 1.13% on VDD and 1.08% on VSS (estimates: typical-only SRAM power). The top is therefore not signed off. The slew misses are on one net: ``wire10920``, a BUFx16f, drives ``net10913``, the scan enable of 88 clock gates of the outbound queue and the tracker, across the spine. The queue's wider words of commit 49d3693 gave each entry more clock gates, and so that net more loads. The flow's repair left the net whole, and the ECO swaps flavours only, so no stage split it. The fix is a buffer split of that net and a reroute of the nets it touches, then a new sign-off (``flow_engine_current_rtl`` in ``signoff/pending``).
+The checks routing, levels, goals, faults and record had not ended at 05:26 UTC, 52 minutes into the run, when the session had to land; the run has no verdict line, and ``runs/signoff.csv`` was not renewed. The static drop read 1.13% on VDD and 1.08% on VSS (estimates: typical-only SRAM power). The top is therefore not signed off. The slew misses are on one net: ``wire10920``, a BUFx16f, drives ``net10913``, the scan enable of 88 clock gates of the outbound queue and the tracker, across the spine. The queue's wider words of commit 49d3693 gave each entry more clock gates, and so that net more loads. The flow's repair left the net whole, and the ECO swaps flavours only, so no stage split it. The fix is a buffer split of that net and a reroute of the nets it touches, then a new sign-off (``flow_engine_current_rtl`` in ``signoff/pending``).
 
 The shard's sign-off is run reset-1's, with ``--record`` on commit 83564ae (SIGNOFF PASS, 29 checks). This run rebuilt no shard stage, so the shard's GDS and RTL are the ones of that run, which the top's ``levels`` check reads.
 

@@ -6,7 +6,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ## Status
 
-The block is not signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. In run reset-2 (record `runs/reset-2.rst`) the top of that RTL was routed to no violation and closed setup and hold, but its sign-off fails on one check, electrical: 30 pins at FF (24 at SS and TT) are over the 320 ps slew limit, worst 359.1 ps, nearly all on the scan enable of the outbound queue's and the tracker's clock gates, which one buffer drives across the spine. Every other check of the top's sign-off passed on commit 34f27a2. The shard's RTL and netlist are unchanged; its rebuild of run reset-1 gave SIGNOFF PASS (29 checks, with `--record`, commit 83564ae) and equals the committed views. Flat timing (func at SS +11.77 ps setup, at FF +9.64 ps hold), the SLVT share, the 256x64 search, the floorplan check and the scan shift of both levels passed on the reset-2 build; the merged-layout timing was not run on it. The committed views of the top are run reset-2's.
+The block is not signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. In run reset-2 (record `runs/reset-2.rst`) the top of that RTL was routed to no violation and closed setup and hold, but its sign-off fails on one check, electrical: 30 pins at FF (24 at SS and TT) are over the 320 ps slew limit, worst 359.1 ps, nearly all on the scan enable of the outbound queue's and the tracker's clock gates, which one buffer drives across the spine. The other checks of the top's sign-off on commit 34f27a2 passed, but for routing, levels, goals, faults and record, which had not ended when the session had to land. The shard's RTL and netlist are unchanged; its rebuild of run reset-1 gave SIGNOFF PASS (29 checks, with `--record`, commit 83564ae) and equals the committed views. Flat timing (func at SS +11.77 ps setup, at FF +9.64 ps hold), the SLVT share, the 256x64 search, the floorplan check and the scan shift of both levels passed on the reset-2 build; the merged-layout timing was not run on it. The committed views of the top are run reset-2's.
 
 The last complete sign-off of both levels is run clean-2, of the RTL before commit 49d3693 (SIGNOFF PASS on the shard, 28 checks, and the top, 29 checks).
 
