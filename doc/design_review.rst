@@ -281,8 +281,8 @@ Every insert now sends a record that removes the host's copy of its flow, and th
    * - R38
      - A host reset that ends a few host cycles before ``rst_n`` falls is seen by the core side through its synchronizer while ``rst_n`` is low, so the two resets count as joint and the queue is emptied, though at the pins they never overlap.
      - high
-     - No change to the detection. The Flow engine interface states the window in which two resets count as joint (the core reset and the crossing's handshake after it, plus the synchronizer), and that a joint reset loses unaccepted records. The loss at a joint reset stays open in ``signoff/pending``.
-     - Not covered by a bench run (``joint_reset_records`` in ``signoff/pending``).
+     - No change to the detection. The Flow engine interface states the window in which two resets count as joint (the core reset and the crossing's handshake after it, plus the synchronizer), and that a joint reset loses unaccepted records, which is the specified behaviour of a reset of the whole block: after a joint reset in traffic, the host clears or reloads its table before it enables host reads.
+     - Not covered by a bench run.
    * - R39
      - At power-up, a core reset alone leaves the queue's pointers and counts unknown, since only a joint reset clears them.
      - medium

@@ -162,7 +162,7 @@ Both resets are synchronous and active low. Hold each one low for at least 4 cyc
    * - Both together
      - As for each reset alone, except that the read generation is cleared to 0, and the outbound queue is emptied, so records that the host had not accepted are lost.
 
-The core side treats the resets as joint when it sees both asserted at the same time, the host reset through its synchronizer. The host reset takes up to one host cycle and three core cycles to arrive there, so keep both low together for at least 4 host cycles.
+The resets count as joint as the Flow engine interface, "Resets", defines. To make them joint, keep both low together for at least 4 host cycles.
 
 To bring the block up from power-on, follow these steps:
 
@@ -171,7 +171,7 @@ To bring the block up from power-on, follow these steps:
 #. If you want an epoch other than 65,536 cycles, write ``EPOCH`` through an ingress pipe (Flow engine interface, "Configuration registers").
 #. Write 1 to bit 0 of ``CONTROL`` to enable host reads. At power-on the host has no earlier reads, so you can do this at once.
 
-Enable host reads only when the host has answered or discarded every read issued before the last core reset (Flow engine interface, "Configuration registers"). After a joint reset this is required, because the generation starts again at 0 and the tags of earlier reads can match new ones. After a reset of one domain alone, the advanced generation makes the block drop late responses, as long as fewer than 256 such resets have happened since the read was issued (Flow engine interface, "Resets"). After a core reset, host reads stay disabled until you set ``CONTROL`` again. After a host reset alone they resume by themselves.
+After a joint reset, enable host reads only when the host has answered or discarded every read issued before the reset (Flow engine interface, "Configuration registers"). This is required because the generation starts again at 0 and the tags of earlier reads can match new ones. After a reset of one domain alone, the advanced generation makes the block drop late responses, as long as fewer than 256 such resets have happened since the read was issued (Flow engine interface, "Resets"). After a core reset, host reads stay disabled until you set ``CONTROL`` again. After a host reset alone they resume by themselves.
 
 Test
 ----

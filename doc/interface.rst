@@ -233,7 +233,7 @@ A core reset (``rst_n`` low) clears every core register except the outbound queu
 
 A host reset (``host_rst_n`` low) clears the host side of the DMA crossing. The core side sees it a few core cycles later through a synchronizer. It then frees every tracker entry, starts no further host read until the host reset has ended, and advances the read generation. Lookups, inserts and deletes go on. Each record stays in the outbound queue until the host has accepted it on ``dma_out``, and records that the host had not yet accepted are sent again after a reset of either domain alone, so no record is lost. A record can therefore reach the host twice, and a repeat carries the same data. Read requests in the queue are sent too, and the responses to those issued before the reset are dropped.
 
-The generation advances once at each reset of one domain alone, and is cleared only when both resets are asserted together. A response to a read issued before a reset is dropped, as long as fewer than 256 resets of one domain alone have happened since the read was issued. After a reset of both domains the generation starts again at 0, so do not enable host reads until the host has answered or discarded every earlier read. A reset of both domains also empties the outbound queue, and records that the host had not accepted are lost. It is the only reset that clears the queue, so the first reset after power-up must be one, with both clocks running. The resets count as joint when the core side sees the host reset while ``rst_n`` is low or before the crossing is back up after a core reset, so resets less than about 12 host cycles apart at the pins can count as joint. A flow whose delete or replacement record is lost so can come back from the host table with an older backend, or after its delete.
+The generation advances once at each reset of one domain alone, and is cleared only when both resets are asserted together. A response to a read issued before a reset is dropped, as long as fewer than 256 resets of one domain alone have happened since the read was issued. After a reset of both domains the generation starts again at 0, so do not enable host reads until the host has answered or discarded every earlier read. A reset of both domains also empties the outbound queue, and records that the host had not accepted are lost. It is the only reset that clears the queue, so the first reset after power-up must be one, with both clocks running. The resets count as joint when the core side sees the host reset while ``rst_n`` is low or before the crossing is back up after a core reset, so resets less than about 12 host cycles apart at the pins can count as joint. A flow whose delete or replacement record is lost so can come back from the host table with an older backend, or after its delete. After a joint reset in traffic, clear or reload the host table before you enable host reads.
 
 No port accepts a transfer while the logic behind it is in reset. ``ingN_ready`` is low from the cycle after ``rst_n`` is first sampled low until the table sweep ends. ``dma_in_ready`` and ``dma_out_valid`` are low from the host cycle after ``host_rst_n`` is first sampled low, and from at most 4 host cycles after a core reset starts, until both domains are out of reset. ``dma_in_ready`` rises within 12 host cycles after both resets have ended. A transfer made before its port falls, even in the first cycle of a reset, goes to logic that is not yet in reset, and nothing is lost that the reset does not already lose.
 

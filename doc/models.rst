@@ -59,7 +59,7 @@ The model holds one shard, in which flows collide in their buckets. The core sid
 
 Each operation acts on the table at admission and produces its record or its host read at the output stage, in admission order (Flow engine interface, "Ordering and contention"). An insert or promotion of an absent flow can take a free slot or evict the other flow, and a separate rule lets a flow outside the model evict a flow at any time. Every insert sends a delete record, or a replacement record when it evicts, and the host applies a replacement as a delete of the inserted flow followed by a demotion of the evicted one. Every step, including each host answer, may come after any delay.
 
-A core reset alone clears the table, the tracker and the operations in flight, and keeps the outbound queue, whose records and reads are sent again from the first one that the core has not seen accepted. Operations in flight give their results in admission order, so the reset cuts off the youngest ones. Those that still give their result as the reset starts are covered by the output stage firing just before the reset. An insert or delete that is cut off sends no record, and since the table is cleared it is not done. The model then takes the flow's last written state from before that operation. A reset of both domains also empties the queue.
+A core reset alone clears the table, the tracker and the operations in flight, and keeps the outbound queue, whose records and reads are sent again from the first one that the core has not seen accepted. Operations in flight give their results in admission order, so the reset cuts off the youngest ones. Those that still give their result as the reset starts are covered by the output stage firing just before the reset. An insert or delete that the reset cuts off gets no result, and its record may or may not be sent (Flow engine interface, "Records to the host"). The model sends none, so it leaves out the case in which the record is sent, and takes the flow's last written state from before that operation. A reset of both domains also empties the queue.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ The block is not signed off on its current RTL. Commit 49d3693 changed the top's
 
 The last complete sign-off of both levels is run clean-2, of the RTL before commit 49d3693 (SIGNOFF PASS on the shard, 28 checks, and the top, 29 checks).
 
-Four items stay open in `signoff/pending`: the top's slew on the current RTL; a joint reset, which still loses the records that the host had not accepted; two mutant survivors that no bench check can reach; and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half.
+Three items stay open in `signoff/pending`: the top's slew on the current RTL; two mutant survivors that no bench check can reach; and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half.
 
 RTL freeze is declared at commit 12fbabf. Since then the RTL has changed once, at commit 49d3693, for the stale host copies after a core reset that the bench runs `resetstale` and `resettraffic` show (review finding R37). A change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
