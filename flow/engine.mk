@@ -70,8 +70,12 @@ $(eval $(call engine_stage,drt_fix,6_route.odb,$(ENGINE_DIR)/6_1_route.odb,const
   flow/engine/reroute.tcl,FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
 $(eval $(call engine_stage,extract,6_route.spef,$(ENGINE_DIR)/6_route.odb,flow/engine/libraries.tcl))
 $(eval $(call engine_stage,eco,6_2_eco.odb,$(ENGINE_DIR)/6_route.odb $(ENGINE_DIR)/6_route.spef,constraints/flow_engine.sdc flow/engine/libraries.tcl \
-  flow/engine/reroute.tcl,FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
-$(eval $(call engine_stage,fill,7_fill.odb,$(ENGINE_DIR)/6_2_eco.odb))
+  flow/engine/reroute.tcl flow/engine/split.tcl,FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
+$(ENGINE_DIR)/6_2_eco.spef: $(ENGINE_DIR)/6_2_eco.odb ;
+# The ECO's second pass routes in a session of its own (flow/engine/split.tcl says why).
+$(eval $(call engine_stage,eco_fix,6_3_eco_fix.odb,$(ENGINE_DIR)/6_2_eco.odb $(ENGINE_DIR)/6_2_eco.spef,constraints/flow_engine.sdc \
+  flow/engine/libraries.tcl flow/engine/reroute.tcl flow/engine/split.tcl,FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
+$(eval $(call engine_stage,fill,7_fill.odb,$(ENGINE_DIR)/6_3_eco_fix.odb))
 $(eval $(call engine_stage,final,final.odb,$(ENGINE_DIR)/7_fill.odb,constraints/flow_engine.sdc flow/engine/libraries.tcl))
 $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.rpt: $(ENGINE_DIR)/final.odb ;
 
@@ -97,7 +101,7 @@ $(eval $(call engine_view,fast))
 $(ENGINE_HANDOFF)/flow_engine.lef: $(ENGINE_HANDOFF)/flow_engine_slow.lib ;
 
 cts-engine: $(ENGINE_DIR)/4_cts.odb
-route-engine: $(ENGINE_DIR)/6_2_eco.odb
+route-engine: $(ENGINE_DIR)/6_3_eco_fix.odb
 engine: $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/routed.png \
   $(foreach corner,slow typical fast,$(ENGINE_HANDOFF)/flow_engine_$(corner).lib) $(ENGINE_HANDOFF)/flow_engine.lef
 

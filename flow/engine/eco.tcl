@@ -5,9 +5,10 @@
 # extracted parasitics and repairs it by threshold swaps, which keep each cell's footprint, pins and wires: setup
 # on the data paths, hold on short paths, and setup again by clocking a register later or earlier through its clock
 # driver's twin. Only if setup still misses does it size cells, and only if hold misses does it pad a path with a
-# buffer; those cells are then legalized with every other cell locked, and only the nets on them are rerouted while
-# every other wire is held as it is (reroute_only in reroute.tcl). The stage fails if a net has lost its wire or
-# the router leaves markers.
+# buffer, and it splits the nets whose slew misses by buffers (split.tcl). Those cells are then legalized with every
+# other cell locked, and only the nets on them and beside them are rerouted while every other wire is held as it is
+# (route_holding_others in reroute.tcl). The stage fails if a net has lost its wire. Markers that the router leaves
+# go to the second pass (eco_fix.tcl), which routes in a session of its own and fails if any remain.
 
 read_db $::env(ENGINE_DIR)/6_route.odb
 source [file join [file dirname [info script]] libraries.tcl]
@@ -20,6 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 set logs $::env(ENGINE_DIR)/logs
 set stage eco
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] split.tcl]
 
 # Read the routed database's parasitics for both corners
 # They come from a session of their own, since extraction drops the router's patches from the wires in memory.
@@ -34,10 +36,7 @@ proc report_slack {when} {
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 }
 
-# Every signal net's pins and wire, and every cell's master and place
-proc signal_net {net} {
-  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
-}
+# Every cell's master and place, every signal net's pins, and the nets with a wire
 proc snapshot {} {
   global block
   set cells [dict create]
@@ -288,16 +287,6 @@ report_slack "after clock swaps"
 # The routed database of run engine-route-3 had 65 pins over the 320 ps slew limit at SS at sign-off. The driver of
 # each such pin moves to its faster twin, which drives a sharper edge, if setup does not get worse and hold stays
 # as it was or above 1 ps.
-proc slew_violators {} {
-  with_output_to_variable report {report_check_types -max_slew -violators}
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return $pins
-}
 set slew_swaps 0
 for {set round 0} {$round < 3} {incr round} {
   set swaps 0
@@ -327,6 +316,15 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $slew_swaps threshold swaps for slew, [llength [slew_violators]] pins left over the limit"
 report_slack "after threshold swaps for slew"
+
+# Split the nets whose slew still misses (split.tcl)
+# Only pins over the limit are taken here. Rerouting moves the slew of long wires nearby, so the second pass reads
+# the rerouted and extracted database again and splits what is still over.
+set split_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set split_prefix eco_slew
+set split_buffers 0
+set split_places [dict create]
+split_slew_nets [slew_violators]
 
 # Repair the hold paths left by clock swaps
 # Where no cell of a short path has the setup slack to slow down, the cell that drives the capturing register's
@@ -552,6 +550,15 @@ if {[llength $changed]} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # How far legalization moved each buffer from its group's centre or its driver, in um
+  dict for {name place} $split_places {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / 2}]
+    puts [format "eco: %s placed %.1f um from its aim" $name \
+      [expr {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu)}]]
+  }
 }
 check_placement -verbose
 if {$incremental} {
@@ -582,19 +589,31 @@ foreach inst $changed {
     }
   }
 }
+
+set near_nets {}
+if {[llength $changed]} {
+  foreach net [nets_near $changed [expr {round(0.2 * $dbu)}]] {
+    if {$net ni $reroute} {
+      lappend near_nets $net
+    }
+  }
+}
+puts "eco: [llength $near_nets] more nets pass within 0.2 um of a new or resized cell"
+lappend reroute {*}$near_nets
 set reroute [lsort -unique $reroute]
 puts "eco: [llength $reroute] nets to reroute"
 
+# One routing in this session (split.tcl says why); the second pass reroutes the nets named at markers left here.
+set report $logs/eco_violations.rpt
+file delete $report
 if {[llength $reroute]} {
-  set report $logs/eco_violations.rpt
-  set reroute [reroute_only $reroute $report]
+  route_holding_others $reroute $report
   set markers [read_markers $report]
-  puts "eco: [llength $markers] markers after rerouting"
-  if {[llength $markers]} {
-    write_db $::env(ENGINE_DIR)/6_2_eco.failed.odb
-    error "eco: [llength $markers] markers left"
-  }
+  puts "eco: [llength $markers] markers after rerouting, left to the second pass"
   check_antennas -report_file $logs/eco_antennas.rpt
+} else {
+  set f [open $report w]
+  close $f
 }
 
 # Every net keeps a wire
@@ -630,6 +649,7 @@ if {[llength $reroute]} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 } else {
   # No wire changed, so the routed database's extracted parasitics still describe every net.
+  file copy -force $::env(ENGINE_DIR)/6_route.spef $::env(ENGINE_DIR)/6_2_eco.spef
   report_slack "no wire changed, on the extracted parasitics"
   report_checks -path_delay max -corner slow -group_path_count 20 -format end
   report_checks -path_delay min -corner fast -group_path_count 10 -format end

@@ -1,6 +1,6 @@
 # Top filler cells
 
-read_db $::env(ENGINE_DIR)/6_2_eco.odb
+read_db $::env(ENGINE_DIR)/6_3_eco_fix.odb
 
 # Fill every gap in the rows
 # Only plain fillers go in after routing, since decap cells can break spacing to the routed wires. Each gap takes
