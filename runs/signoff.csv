@@ -1,19 +1,19 @@
 name,figure,value
 flow_engine,bench_lookup_latency_cycles,9
 flow_engine,bench_lookups_per_kcycle,1876
-flow_engine,cell_area_um2,7154.25
+flow_engine,cell_area_um2,7143.47
 flow_engine,core_area_um2,111794
 flow_engine,die_area_um2,112510
-flow_engine,excepted_endpoints,496
+flow_engine,excepted_endpoints,512
 flow_engine,exceptions,6
-flow_engine,hold_slack_ns,0.003371
+flow_engine,hold_slack_ns,0.009643
 flow_engine,max_delays_ns,0.909
 flow_engine,period_ns,0.909
-flow_engine,power_mw,428.396
-flow_engine,setup_slack_ns,0.019628
-flow_engine,synth_cells,31595
-flow_engine,timed_endpoints,32048
-flow_engine,wire_length_um,584543
+flow_engine,power_mw,424.232
+flow_engine,setup_slack_ns,0.020002
+flow_engine,synth_cells,31065
+flow_engine,timed_endpoints,33170
+flow_engine,wire_length_um,546375
 flow_shard,bench_lookup_latency_cycles,9
 flow_shard,bench_lookups_per_kcycle,1876
 flow_shard,cell_area_um2,1110.79
