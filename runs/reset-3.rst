@@ -8,8 +8,8 @@ The cause
 
 The flow's report on the routed database, after the ECO's threshold swaps, had 31 pins over the limit on three nets:
 
-- ``net10913``: the BUFx16f ``wire10920`` drives the scan enable of 88 ``ICGx1`` clock gates of the outbound queue (``u_cell`` to ``u_cell_5`` of 22 entries), in a region of 62 by 22 um. The farthest pins, the ``u_cell_5`` column, read up to 361.5 ps.
-- ``net10671``: the BUFx16f ``load_slew10678`` drives 59 scan-enable pins of the tracker over 55 um; the clock gates of entries 2 and 3, 40 to 50 um from the driver, read up to 336.5 ps.
+- ``net10913``: the BUFx16f ``wire10920`` drives the scan enable of 88 ``ICGx1`` clock gates of the outbound queue (``u_cell``, ``u_cell_1``, ``u_cell_4`` and ``u_cell_5`` of 22 entries), in a region of 62 by 22 um. The farthest pins, the ``u_cell_5`` column, read up to 361.5 ps.
+- ``net10671``: the BUFx16f ``load_slew10678`` drives 59 scan-enable pins, most of them the tracker's, over 55 um; the clock gates of entries 2 and 3, 40 to 50 um from the driver, read up to 336.5 ps.
 - ``net10649``: shard 1's ``scan_out[0]`` drives the port buffer ``output10656``, 112 um away on M2 and M3, and the buffer's input read 349.0 ps.
 
 A threshold swap cannot mend a load or a wire, and the ECO made only swaps, so the nets stayed whole.
@@ -17,7 +17,7 @@ A threshold swap cannot mend a load or a wire, and the ECO made only swaps, so t
 The change
 ----------
 
-Commit f603ab3 adds a split of each net over the limit to the ECO stage (``flow/engine/split.tcl``). A net of more than four loads has them halved by location, along the longer side of their box, until each group has at most 24 pins within 30 um; each group but the one nearest the driver gets a ``BUFx6f_ASAP7_75t_L`` at its centre. A net of up to four loads gets one such buffer at the point of its wire that lies halfway between the driver and the farthest load. The new buffers are legalized with every other cell locked. They, their nets, and the signal nets whose M1 or M2 wires pass within 0.2 um of them (clock nets left out) are rerouted, and every other wire is held as it is.
+Commit f603ab3 adds a split of each net over the limit to the ECO stage (``flow/engine/split.tcl``). A net of more than four loads has them halved by location, along the longer side of their box, until each group has at most 24 pins within 30 um; each group but the one nearest the driver gets a ``BUFx6f_ASAP7_75t_L`` at its centre. A net of up to four loads gets one such buffer at the point of its wire on M2 to M6 that lies most nearly as far from the driver as from the farthest load, and the loads nearer to that point than to the driver move to it. The new buffers are legalized with every other cell locked. They, their nets, and the signal nets whose M1 or M2 wires pass within 0.2 um of them (clock nets left out) are rerouted, and every other wire is held as it is.
 
 Two attempts on the way did not land:
 
@@ -83,6 +83,8 @@ The project's checks on this build, on commit 63fa9e9, side by side with the sig
 - ``make slvt-share``: 9.6% SLVT of 106,515 cells (7,883 in each shard copy, 43,451 in the top); passes.
 - ``make no-256x64``, ``make check-floorplan`` (15 of 15 items): pass.
 - ``make scan-shift-shard`` (4 chains) and ``make scan-shift`` (37 chains of the top): pass.
-- ``make merged-timing``: the merged layout was extracted in one piece, but its flat timing had not ended when the session landed, so it has no result.
+- ``make merged-timing``: the merged layout was extracted in one piece; its flat timing read func at SS setup +10.44 ps, hold +26.25 ps, and at FF setup +226.70 ps, hold +9.64 ps, but its shift modes had not ended when the session landed, so the check has no verdict.
+
+A trial toward the mend, outside the flow: drt's own checker run in a fresh session on a box of 185 by 65 um around both regions of the routed database reported 424 markers in 441 s, 64 of them corner spacing; the checker counts rule types that sign-off does not judge, so the figures are not comparable with sign-off's. A reroute of the 212 nets named there had not ended when the session landed.
 
 Not run on this build: the release runs (``signoff run --release``) and further DRC draws.
