@@ -71,10 +71,18 @@ $(eval $(call engine_stage,drt_fix,6_route.odb,$(ENGINE_DIR)/6_1_route.odb,const
 $(eval $(call engine_stage,extract,6_route.spef,$(ENGINE_DIR)/6_route.odb,flow/engine/libraries.tcl))
 $(eval $(call engine_stage,eco,6_2_eco.odb,$(ENGINE_DIR)/6_route.odb $(ENGINE_DIR)/6_route.spef,constraints/flow_engine.sdc flow/engine/libraries.tcl \
   flow/engine/reroute.tcl flow/engine/split.tcl,FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
-$(ENGINE_DIR)/6_2_eco.spef: $(ENGINE_DIR)/6_2_eco.odb ;
+$(ENGINE_DIR)/6_2_eco.spef $(ENGINE_DIR)/logs/eco_rerouted.txt: $(ENGINE_DIR)/6_2_eco.odb ;
+# The router's checker on the ECO's rerouted wires with every net regular, once on each of two gcell grids
+ECO_CHECKS := $(ENGINE_DIR)/logs/eco_check_a.rpt $(ENGINE_DIR)/logs/eco_check_b.rpt
+$(eval $(call content_sum,engine-eco_check,flow/engine/eco_check.tcl flow/engine/reroute.tcl))
+$(ENGINE_DIR)/logs/eco_check_%.rpt: $(ENGINE_DIR)/6_2_eco.odb $(ENGINE_DIR)/logs/eco_rerouted.txt $(SUM_DIR)/engine-eco_check.md5 $(KIT_STAMP)
+	@echo "== engine stage eco_check, grid $*"
+	$(call engine_session,eco_check,eco_check_$*,CHECK_GRID=$*)
+	@test -f $@
 # The ECO's second pass routes in a session of its own (flow/engine/split.tcl says why).
-$(eval $(call engine_stage,eco_fix,6_3_eco_fix.odb,$(ENGINE_DIR)/6_2_eco.odb $(ENGINE_DIR)/6_2_eco.spef,constraints/flow_engine.sdc \
-  flow/engine/libraries.tcl flow/engine/reroute.tcl flow/engine/split.tcl,FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
+$(eval $(call engine_stage,eco_fix,6_3_eco_fix.odb,$(ENGINE_DIR)/6_2_eco.odb $(ENGINE_DIR)/6_2_eco.spef $(ECO_CHECKS),\
+  constraints/flow_engine.sdc flow/engine/libraries.tcl flow/engine/reroute.tcl flow/engine/split.tcl,\
+  FLOW_THREADS=$(ENGINE_ROUTE_THREADS)))
 $(eval $(call engine_stage,fill,7_fill.odb,$(ENGINE_DIR)/6_3_eco_fix.odb))
 $(eval $(call engine_stage,final,final.odb,$(ENGINE_DIR)/7_fill.odb,constraints/flow_engine.sdc flow/engine/libraries.tcl))
 $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.rpt: $(ENGINE_DIR)/final.odb ;

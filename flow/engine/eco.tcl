@@ -602,6 +602,12 @@ puts "eco: [llength $near_nets] more nets pass within 0.2 um of a new or resized
 lappend reroute {*}$near_nets
 set reroute [lsort -unique $reroute]
 puts "eco: [llength $reroute] nets to reroute"
+# The check stage looks at the regions of these nets with every net regular.
+set f [open $logs/eco_rerouted.txt w]
+foreach net $reroute {
+  puts $f [$net getName]
+}
+close $f
 
 # One routing in this session (split.tcl says why); the second pass reroutes the nets named at markers left here.
 set report $logs/eco_violations.rpt

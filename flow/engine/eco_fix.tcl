@@ -2,8 +2,9 @@
 #
 # The ECO stage routes once, since a second routing in one session fails (split.tcl). This stage reads its database
 # and its extracted parasitics, splits the nets whose slew is still over the limit after the reroute, and reroutes
-# them, the nets beside their new buffers, and the nets named at the markers that the ECO stage left, holding every
-# other wire as it is. It fails if the router leaves markers, or a net its wire.
+# them, the nets beside their new buffers, the nets named at the markers that the ECO stage left, and those named
+# at the markers that the check stage (eco_check.tcl) found with every net regular, holding every other wire as it
+# is. It fails if the router leaves markers, or a net its wire.
 
 read_db $::env(ENGINE_DIR)/6_2_eco.odb
 source [file join [file dirname [info script]] libraries.tcl]
@@ -52,6 +53,38 @@ foreach marker [read_markers $logs/eco_violations.rpt] {
 }
 set marker_nets [lsort -unique $marker_nets]
 puts "eco_fix: [llength $marker_nets] nets named at the ECO stage's markers"
+
+# The nets named at the markers that the check stage found on both of its gcell grids
+# A marker is the same on both when its type, layer and box agree.
+set check_markers {}
+foreach grid_name {a b} {
+  set keys [dict create]
+  foreach marker [read_markers $logs/eco_check_$grid_name.rpt] {
+    dict set keys [list [dict get $marker type] [dict get $marker layer] [dict get $marker box]] $marker
+  }
+  lappend check_markers $keys
+}
+lassign $check_markers grid_a grid_b
+set check_nets {}
+dict for {key marker} $grid_a {
+  if {![dict exists $grid_b $key]} continue
+  puts "eco_fix: checked with every net regular: [dict get $marker type] on [dict get $marker layer] at\
+    [dict get $marker box] um, nets [dict get $marker nets]"
+  foreach name [dict get $marker nets] {
+    set net [find_named Net $name]
+    if {$net eq "NULL"} {
+      error "eco_fix: checked marker net $name is not in the database"
+    }
+    if {[signal_net $net]} {
+      lappend check_nets $net
+    }
+  }
+}
+set check_nets [lsort -unique $check_nets]
+puts "eco_fix: [dict size $grid_a] and [dict size $grid_b] markers on the check stage's two grids,\
+  [llength $check_nets] nets named at those on both"
+lappend marker_nets {*}$check_nets
+set marker_nets [lsort -unique $marker_nets]
 
 # Nets with a wire before any edit
 set wired [dict create]

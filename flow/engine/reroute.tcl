@@ -177,6 +177,53 @@ proc wire_shapes {wire} {
 # fixed. Its global routes are set aside too, since the router stops on a special net's guides (DRT-0218).
 # Afterwards the copies are removed, and the wires and guides attached again, unchanged. The held nets are never
 # routed, so an untouched pin without an access point (DRT-1231) cannot stop the run.
+#
+# The router's checker does not hold a new wire to the corner-to-corner spacing of M2 and M3 (LEF58_CORNERSPACING,
+# 20 nm) against a special net's shapes. Run reset-3's reroute of 74 nets so left 34 such violations, each between a
+# rerouted net and a held one, where the router reported no marker. On that database, drt::check_drc with only the
+# rerouted nets regular found 1 corner-spacing marker in the queue's and the tracker's regions, against 56 with
+# every net regular (counts that include false markers at the checker's tile edges); with the held shapes copied as
+# routing obstructions as well, it found 63 in the tracker's region, all but one between a rerouted net and an
+# obstruction. So the held shapes on M2 and M3 that lie within 0.3 um of a guide of a net to route, on any layer,
+# are copied as obstructions for the run, and removed after it. The router leaves a guide's layer: with copies only
+# near guides of the same layer, the same reroute left 9 corner-spacing violations, 6 of them where run reset-3 had
+# one, and the one looked at was an M3 wire where its net had only an M2 guide. In the check above, copies of every
+# held shape in the tracker's region took OpenROAD past the machine's 47 GB of memory, and copies of those near the
+# guides on every layer, M1 and the cut layers included, to 29 GB.
+proc hold_obstruction_bins {nets} {
+  global block
+  set margin [ord::microns_to_dbu 0.3]
+  set bin [ord::microns_to_dbu 1.0]
+  set bins [dict create]
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {([$box xMin] - $margin) / $bin}]} {$i <= ([$box xMax] + $margin) / $bin} {incr i} {
+        for {set j [expr {([$box yMin] - $margin) / $bin}]} {$j <= ([$box yMax] + $margin) / $bin} {incr j} {
+          dict set bins $i,$j 1
+        }
+      }
+    }
+  }
+  return $bins
+}
+proc hold_obstruction {bins layer x1 y1 x2 y2} {
+  global block
+  set name [$layer getName]
+  if {$name ni {M2 M3}} {
+    return 0
+  }
+  set bin [ord::microns_to_dbu 1.0]
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      if {[dict exists $bins $i,$j]} {
+        lappend ::held_obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        return 1
+      }
+    }
+  }
+  return 0
+}
 proc route_holding_others {nets report} {
   global block
   set started [clock milliseconds]
@@ -184,6 +231,8 @@ proc route_holding_others {nets report} {
   foreach net $nets {
     dict set selected [$net getName] 1
   }
+  set bins [hold_obstruction_bins $nets]
+  set ::held_obstructions {}
 
   # Hold every other signal net
   set held {}
@@ -199,9 +248,16 @@ proc route_holding_others {nets report} {
         if {[lindex $shape 0] eq "via"} {
           lassign $shape kind via x y
           odb::dbSBox_create $special $via $x $y NONE
+          foreach box [$via getBoxes] {
+            if {[set layer [$box getTechLayer]] ne "NULL"} {
+              hold_obstruction $bins $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+            }
+          }
         } else {
           lassign $shape kind layer x1 y1 x2 y2
           odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+          hold_obstruction $bins $layer $x1 $y1 $x2 $y2
         }
       }
       incr shape_count [llength $shapes]
@@ -216,8 +272,9 @@ proc route_holding_others {nets report} {
     $net setSpecial
     lappend held $net $wire $guides
   }
-  puts [format "%s: %d nets held with %d shapes, %d nets to route (%.0f s)" $::stage [expr {[llength $held] / 3}] \
-    $shape_count [llength $nets] [expr {([clock milliseconds] - $started) / 1000.0}]]
+  puts [format "%s: %d nets held with %d shapes, %d obstruction copies on M2 and M3, %d nets to route (%.0f s)" \
+    $::stage [expr {[llength $held] / 3}] $shape_count [llength $::held_obstructions] [llength $nets] \
+    [expr {([clock milliseconds] - $started) / 1000.0}]]
 
   # Remove the stored access points
   # The router crashed while it stored its access points (signal 11 in dbITerm::setAccessPoint) when those of the
@@ -241,7 +298,11 @@ proc route_holding_others {nets report} {
   # Route
   set failed [catch {detailed_route -output_drc $report -verbose 1} message]
 
-  # Release the held nets
+  # Remove the obstruction copies and release the held nets
+  foreach obstruction $::held_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::held_obstructions {}
   set rewired 0
   foreach {net wire guides} $held {
     foreach special [$net getSWires] {
