@@ -10,10 +10,10 @@ flow_engine,hold_slack_ns,0.009643
 flow_engine,max_delays_ns,0.909
 flow_engine,period_ns,0.909
 flow_engine,power_mw,424.232
-flow_engine,setup_slack_ns,0.020002
+flow_engine,setup_slack_ns,0.019935
 flow_engine,synth_cells,31065
 flow_engine,timed_endpoints,33170
-flow_engine,wire_length_um,546375
+flow_engine,wire_length_um,546382
 flow_shard,bench_lookup_latency_cycles,9
 flow_shard,bench_lookups_per_kcycle,1876
 flow_shard,cell_area_um2,1110.79

@@ -55,3 +55,4 @@ clean-2,bb104a6 to 3b5c729,clean checkout to GDS on the split shard clock gates;
 reset-1,d6d99b3 to 83564ae,"shard to GDS and sign-off (SIGNOFF PASS); top to global routing, detailed routing stopped in its third pass by the session end",-18.6 (top grt),-33.1,+10.2 (top grt),0,"1,817 after pass 2 (top, unfinished)","top 31,073 cells synthesized; shard rebuild equal to the committed views",reset-1.rst
 reset-2,ec98d07 to 34f27a2,"top detailed routing to GDS and views, its sign-off with --record (FAIL: electrical, slew) and the project checks",+20.0 (ECO); +11.77 flat,0,+9.6 (ECO FF); +9.64 flat,0,"0; sign-off's draw passes (231 windows)","detailed routing 4 h 9 min; 546,284 um; 170 ECO swaps; 30 pins over the slew limit at FF; flat core skew 55.4 ps at SS",reset-2.rst
 reset-3,f603ab3 to 63fa9e9,"ECO on run reset-2's routed top (7 slew buffers, 74 nets rerouted), GDS and views, its sign-off with --record (FAIL: drc, routing) and the project checks",+20.0 (ECO); +11.77 flat,0,+9.6 (ECO FF); +9.64 flat,0,"34 corner-to-corner spacing violations on M2 and M3 where the ECO rerouted (drc and routing checks)","no pin over the slew limit (electrical passes); top 43,451 cells; SLVT 9.6%",reset-3.rst
+reset-4,c3d8f3f to db3298f,"ECO on run reset-2's routed top again, with held M2 and M3 wires copied as obstructions and a check of the rerouted wires with every net regular; GDS and views; its sign-off with --record (SIGNOFF PASS, 30 checks) and the project checks",+19.9 (sign-off); +11.59 flat,0,+9.6 (sign-off FF); +9.64 flat,0,"0 (routing check of the whole die; drc draw of 231 windows passes)","74 nets rerouted in 1790 s, 2 more in the second pass; top 43,451 cells; SLVT 9.6%; merged-layout timing passes",reset-4.rst

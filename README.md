@@ -2,46 +2,46 @@
 
 The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chip SRAM and leaves cold ones in a host-memory table. Two ingress pipes each offer one 104-bit five-tuple key per cycle. The top (`flow_engine`) hashes each key once and sends it to one of eight identical hardened shard partitions (`flow_shard`), each a 4-way d-left table on eight 128x64 SRAM macros, 64 macros and 16,384 flows in all. Misses are read from the host, and evicted flows are written back to it, over a 128-bit DMA interface in its own 500 MHz clock domain. The block is built for ASAP7 at 1.1 GHz.
 
-![Routed top with its eight shards, run reset-3](runs/pictures/reset-3-small.png)
+![Routed top with its eight shards, run reset-4](runs/pictures/reset-4-small.png)
 
 ## Status
 
-The block is not signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. Run reset-2 (record `runs/reset-2.rst`) routed the top of that RTL; run reset-3 (record `runs/reset-3.rst`) mended its slew by an ECO on that routed database, which splits the three nets over the limit by seven buffers and reroutes 74 nets while every other wire is held. The top's sign-off on commit 63fa9e9 (`--record`) now passes 28 checks, electrical among them, but fails drc and routing: 34 corner-to-corner spacing violations on M2 and M3, all where the ECO rerouted nets, which the router's own check did not report. The shard's RTL and netlist are unchanged; its rebuild of run reset-1 gave SIGNOFF PASS (29 checks, with `--record`, commit 83564ae) and equals the committed views. Flat timing (func at SS +11.77 ps setup, at FF +9.64 ps hold), the insertion check, the SLVT share, the 256x64 search, the floorplan check and the scan shift of both levels passed on the reset-3 build. The committed views of the top are run reset-3's.
+The block is signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. Run reset-2 (record `runs/reset-2.rst`) routed the top of that RTL, and its slew is mended by an ECO on that routed database, which splits the three nets over the limit by seven buffers and reroutes 74 nets while every other wire is held (run reset-3, record `runs/reset-3.rst`). The router's checker does not hold new wires to the corner-to-corner spacing of M2 and M3 against the held wiring, which left 34 violations in run reset-3; the ECO now also copies the held M2 and M3 wires near the rerouted nets as routing obstructions, and a check stage runs the router's checker over the rerouted wires with every net regular for the ECO's second pass (run reset-4, record `runs/reset-4.rst`). The top's sign-off on commit db3298f (`--record`) gives SIGNOFF PASS (30 checks). The shard's RTL and netlist are unchanged; its rebuild of run reset-1 gave SIGNOFF PASS (29 checks, with `--record`, commit 83564ae) and equals the committed views. Flat timing, the merged-layout timing in both modes, the insertion check, the SLVT share, the 256x64 search, the floorplan check and the scan shift of both levels passed on the reset-4 build. The committed views of the top are run reset-4's.
 
-The last complete sign-off of both levels is run clean-2, of the RTL before commit 49d3693 (SIGNOFF PASS on the shard, 28 checks, and the top, 29 checks).
+Run clean-2 was the last sign-off of both levels on the RTL before commit 49d3693 (SIGNOFF PASS on the shard, 28 checks, and the top, 29 checks).
 
-Three items stay open in `signoff/pending`: the top's sign-off on the current RTL, which fails on the corner spacing of the ECO's rerouted wires; two mutant survivors that no bench check can reach; and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half.
+Two items stay open in `signoff/pending`: two mutant survivors that no bench check can reach, and the DRC coverage, whose draws on record reach 41% of the top's windows, short of half. Neither fails a check of the sign-off runs above; a release run (`signoff run --release`) allows nothing open, and no release of the current RTL has been made.
 
 RTL freeze is declared at commit 12fbabf. Since then the RTL has changed once, at commit 49d3693, for the stale host copies after a core reset that the bench runs `resetstale` and `resettraffic` show (review finding R37). A change to the RTL names in its commit message the report, review finding or failing test that calls for it.
 
 ## Targets
 
-Figures marked reset-3 come from run reset-3 (record `runs/reset-3.rst`): the current RTL (commit 49d3693 and later), the top routed in run reset-2 from commit ec98d07, its ECO of commit f603ab3, and its sign-off on commit 63fa9e9, with the shard of run reset-1 (signed off on commit 83564ae). Figures marked reset-2 come from run reset-2 (record `runs/reset-2.rst`), where run reset-3 did not measure them, and figures marked clean-2 from run clean-2 (record `runs/clean-2.rst`), on the RTL before commit 49d3693. Power and IR figures rest on the SRAM's typical-only view and are estimates.
+Figures marked reset-4 come from run reset-4 (record `runs/reset-4.rst`): the current RTL (commit 49d3693 and later), the top routed in run reset-2 from commit ec98d07, its ECO of commit c3d8f3f, and its sign-off on commit db3298f, with the shard of run reset-1 (signed off on commit 83564ae). Figures marked reset-2 come from run reset-2 (record `runs/reset-2.rst`), where run reset-4 did not measure them, and figures marked clean-2 from run clean-2 (record `runs/clean-2.rst`), on the RTL before commit 49d3693. Power and IR figures rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lookup latency, ingress to result | at most 10 cycles | 9 cycles (sign-off bench, `workload`) |
 | Sustained lookups, two offered a cycle | at least 1,800 a kilocycle | 1,876 (sign-off bench, `workload`) |
 | Core clock 909 ps at SS with OCV, shard | setup slack at least 0 | reset-1: +118.5 ps, to an output port (+210.3 ps between registers) |
-| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | reset-3: sign-off's slack check passes (30 of 30 items), +20.0 ps; flat with both levels' parasitics +11.77 ps. Merged layout: +10.44 ps on reset-3, func mode only, the check not ended |
-| Host clock 2 ns | setup slack at least 0 | reset-3: met in sign-off's slack check of both clocks |
-| Hold at SS and FF | slack at least 0 | reset-1: shard +17.1 ps at FF; reset-3: top passes sign-off's slack check, +9.6 ps at FF; flat func +9.64 ps at FF and +26.25 ps at SS, shift +17.61 ps at SS |
-| Core insertion delay | at most 595 ps, skew 100 ps | reset-3: 387.4 to 442.8 ps, skew 55.4 ps at SS; 254.7 to 290.1 ps, skew 35.4 ps at FF (flat, 18,692 flop and macro clock pins) |
+| Core clock 909 ps at SS with OCV, top | setup slack at least 0 | reset-4: sign-off's slack check passes (30 of 30 items), +19.9 ps; flat with both levels' parasitics +11.59 ps; merged layout +10.26 ps |
+| Host clock 2 ns | setup slack at least 0 | reset-4: met in sign-off's slack check of both clocks |
+| Hold at SS and FF | slack at least 0 | reset-1: shard +17.1 ps at FF; reset-4: top passes sign-off's slack check, +9.6 ps at FF; flat func +9.64 ps at FF and +26.25 ps at SS, shift +17.61 ps at SS; merged layout the same to 0.01 ps |
+| Core insertion delay | at most 595 ps, skew 100 ps | reset-4: 387.4 to 442.8 ps, skew 55.4 ps at SS; 254.7 to 290.1 ps, skew 35.4 ps at FF (flat, 18,692 flop and macro clock pins) |
 | Shard's share of the insertion delay | at most 200 ps | reset-1: 138.8 to 160.8 ps at SS (the shard's final report) |
-| Host insertion delay | at most 350 ps | reset-3: 175.9 to 197.2 ps at SS (flat) |
-| Port skew at the port registers | at most 45.45 ps (core), 100 ps (host) | clean-2: 27.3 ps and 8.9 ps at SS; reset-3: sign-off's slack check passes |
+| Host insertion delay | at most 350 ps | reset-4: 175.9 to 197.2 ps at SS (flat) |
+| Port skew at the port registers | at most 45.45 ps (core), 100 ps (host) | clean-2: 27.3 ps and 8.9 ps at SS; reset-4: sign-off's slack check passes |
 | Clock slew | at most 60 ps | clean-2: 47.7 ps at TT |
-| Slew | at most 320 ps | reset-3: met, sign-off's electrical check passes at every corner and mode (reset-2 had 30 pins over at FF, worst 359.1 ps) |
-| SLVT share | at most 35% of instances | reset-3: 9.6% of 106,515 cells |
+| Slew | at most 320 ps | reset-4: met, sign-off's electrical check passes at every corner and mode (reset-2 had 30 pins over at FF, worst 359.1 ps) |
+| SLVT share | at most 35% of instances | reset-4: 9.6% of 106,515 cells |
 | Shard utilization | 52% | reset-1: 51.3% routed |
-| Channels between shards | at most 12 um | reset-3: 11.83 um (`make check-floorplan`) |
+| Channels between shards | at most 12 um | reset-4: 11.83 um (`make check-floorplan`) |
 | Die area | shard 8,060 um2, top 112,600 um2 | 8,051 and 112,510 um2 (100.06 x 80.46 and 474.61 x 237.06 um) |
-| Cells | shard 13,000, top 32,000 | 6,487 and 31,073 synthesized; 7,883 and 43,451 placed and routed (reset-3) |
+| Cells | shard 13,000, top 32,000 | 6,487 and 31,073 synthesized; 7,883 and 43,451 placed and routed (reset-4) |
 | Layers | shard M1 to M6, top M1 to M7 | reset-2: shard routed on M2 to M6, top on M2 to M7 |
-| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | reset-1: shard 0.29% VDD and 0.33% VSS; reset-3: top 1.13% VDD and 1.08% VSS (estimates: typical-only SRAM power) |
+| Static IR drop | 2% per rail (0.5% shard, 1.5% top) | reset-1: shard 0.29% VDD and 0.33% VSS; reset-4: top 1.135% VDD and 1.079% VSS (estimates: typical-only SRAM power) |
 | Power on the workload bench at TT | none | clean-2: 428.4 mW, of which the shards 50.4 mW each; reset-1: shard 50.17 mW (estimates) |
-| No 256x64 macro | none anywhere | reset-3: none in the trimmed kit, both levels' netlists, databases, GDS and views, searched under both names |
-| Scan chains | every chain shifts | reset-3: 37 of 37 chains of the top and the shard's 4 shift on the final netlists |
+| No 256x64 macro | none anywhere | reset-4: none in the trimmed kit, both levels' netlists, databases, GDS and views, searched under both names |
+| Scan chains | every chain shifts | reset-4: 37 of 37 chains of the top and the shard's 4 shift on the final netlists |
 
 ## Release 1.1
 
