@@ -226,7 +226,7 @@ Both levels were routed and signed off one run at a time before the block was bu
    * - R30
      - An ECO that pads or sizes rerouted the whole die and restarted on DRT-1231 at untouched pins.
      - medium
-     - The ECO holds every other net's wiring as fixed special wiring and routes only the changed nets. The router's checker does not hold new wires to the corner-to-corner spacing of M2 and M3 against special wiring (34 violations in run reset-3), so the held shapes on M2 and M3 near the rerouted nets are also copied as routing obstructions for the run, and a check stage runs the router's checker over the rerouted wires with every net regular, for the ECO's second pass to reroute what it finds.
+     - The ECO holds every other net's wiring as fixed special wiring and routes only the changed nets. The router's checker does not hold new wires to the corner-to-corner spacing of M2 and M3 against special wiring (34 violations in run reset-3), so the held shapes on M2 and M3 near the rerouted nets are also copied as routing obstructions for the run, and a check stage runs the router's checker over the rerouted wires with every net regular, for the ECO's second pass to reroute what it finds. Weakness: the check does not run again after the second pass, whose rerouted nets only sign-off judges.
      - Run engine-eco-4; runs reset-3 and reset-4.
    * - R31
      - No integration notes existed, and the README showed the placed top.

@@ -6,7 +6,7 @@ Run reset-3 mended the top's slew by an ECO on run reset-2's routed database, bu
 The cause
 ---------
 
-While it reroutes, the ECO holds every other signal net as a special net whose shapes are copies of its wire (``route_holding_others`` in ``flow/engine/reroute.tcl``). Each of the 34 violations lay between one of the 74 rerouted nets and a held one: a comparison of each net's wire before and after the ECO showed that in every pair exactly one net had changed. The router's checker was then run by hand on run reset-3's final routed database (``drt::check_drc`` over the queue's and the tracker's regions, outside the flow):
+While it reroutes, the ECO holds every other signal net as a special net whose shapes are copies of its wire (``route_holding_others`` in ``flow/engine/reroute.tcl``). Each of the 34 violations lay between one of the 74 rerouted nets and a held one: a comparison of each net's wire before and after the ECO showed that in every pair exactly one net had changed. The router's checker was then run by hand on run reset-3's routed database after the ECO's second pass, before fill (``drt::check_drc`` over the queue's and the tracker's regions, outside the flow):
 
 - with every net regular: 56 corner-spacing markers, among others, a count that includes false markers along the checker's tile edges;
 - with the rerouted nets regular and every other net held as special wiring, as the ECO holds them: 1;
@@ -21,7 +21,7 @@ The change
 
 Commit c3d8f3f:
 
-- ``route_holding_others`` also copies the held shapes on M2 and M3 that lie within 0.3 um of a guide of a net to route, on any layer, as routing obstructions for the run, and removes them after it. A first try with copies only near guides of the same layer left 9 corner-spacing violations in the same reroute, 6 of them where run reset-3 had one; the one looked at was an M3 wire where its net had only an M2 guide. Copies of every held shape in a region, or of those near the guides on every layer, M1 and the cut layers included, took OpenROAD to 47 GB (killed for memory) and 29 GB in the trial checks, so only M2 and M3 are copied.
+- ``route_holding_others`` also copies the held shapes on M2 and M3 that lie within 0.3 um of a guide of a net to route, on any layer, as routing obstructions for the run, and removes them after it. A first try with copies only near guides of the same layer left 9 corner-spacing violations in the same reroute, by the checker on both gcell grids (see below), 6 of them where run reset-3 had one; the one looked at was an M3 wire where its net had only an M2 guide. Copies of every held shape in a region, or of those near the guides on every layer, M1 and the cut layers included, took OpenROAD to 47 GB (killed for memory) and 29 GB in the trial checks, so only M2 and M3 are copied.
 - A new stage, ``eco_check``, reads the ECO stage's database in a session of its own, where every net is regular, and runs the router's checker over the wires of the nets that the ECO stage rerouted (``logs/eco_rerouted.txt``, written by the ECO stage), once with each of the two gcell grids above. The second pass, ``eco_fix``, reroutes the nets named at the markers that both runs report, as well as those named at the ECO stage's own markers.
 
 On run reset-3's ECO database (kept aside before this build), the new stage found on its two grids 89 and 108 markers, and the 34 that both reported were sign-off's 34 violations, naming 54 nets.
@@ -29,7 +29,7 @@ On run reset-3's ECO database (kept aside before this build), the new stage foun
 The build
 ---------
 
-``make engine`` started at 12:57 UTC with nothing else on the machine but the check of run reset-3's database above; ``drt_fix`` (no marker, no change) and the extraction ran again since ``reroute.tcl`` changed, and the ECO ran again from run reset-2's routed database. The ECO and the second pass ran with 14 threads, the later stages with 8.
+``make engine`` started at 12:57 UTC with nothing else on the machine but the check of run reset-3's database above; ``drt_fix``, which found no marker, and the extraction ran again since ``reroute.tcl`` changed, and the ECO ran again from run reset-2's routed database. The ECO and the second pass ran with 14 threads, the later stages with 8.
 
 The ECO::
 
@@ -44,7 +44,7 @@ The ECO::
     eco: 3 markers after rerouting, left to the second pass
     eco: rerouted and extracted, setup WNS 19.9 ps, TNS 0.0 ps (slow); hold WNS 9.6 ps, TNS 0.0 ps (fast)
 
-The router's first pass now reported 1,146 markers, against 381 in run reset-3, since it saw the held wires on M2 and M3; its last passes left 3, all one short on M2 between ``net8098``, rerouted, and ``_07180_``, held, at a pin of ``_36473_`` that both nets reach. Peak memory was 20.0 GB.
+The router's first pass now reported 1,146 markers, against 381 in run reset-3, likely because it now sees the held wires on M2 and M3; its last passes left 3, all one short on M2 between ``net8098``, rerouted, and ``_07180_``, held, at a pin of ``_36473_`` that both nets reach. Peak memory was 20.0 GB.
 
 The check stage::
 
