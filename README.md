@@ -6,7 +6,7 @@ The flow engine keeps the hot connections of a load-balancing SmartNIC in on-chi
 
 ## Status
 
-The block is signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. Run reset-2 (record `runs/reset-2.rst`) routed the top of that RTL, and its slew is mended by an ECO on that routed database, which splits the three nets over the limit by seven buffers and reroutes 74 nets while every other wire is held (run reset-3, record `runs/reset-3.rst`). The router's checker does not hold new wires to the corner-to-corner spacing of M2 and M3 against the held wiring, which left 34 violations in run reset-3; the ECO now also copies the held M2 and M3 wires near the rerouted nets as routing obstructions, and a check stage runs the router's checker over the rerouted wires with every net regular for the ECO's second pass (run reset-4, record `runs/reset-4.rst`). The top's sign-off on commit db3298f (`--record`) gives SIGNOFF PASS (30 checks). The shard's RTL and netlist are unchanged; its rebuild of run reset-1 gave SIGNOFF PASS (29 checks, with `--record`, commit 83564ae) and equals the committed views. Flat timing, the merged-layout timing in both modes, the insertion check, the SLVT share, the 256x64 search, the floorplan check and the scan shift of both levels passed on the reset-4 build. The committed views of the top are run reset-4's.
+The block is signed off on its current RTL. Commit 49d3693 changed the top's RTL so that a core reset can no longer bring back a host copy older than the flow's last write: every insert sends a record that removes the host's copy of its flow, and the outbound queue keeps its records through a reset of one domain alone. Run reset-2 (record `runs/reset-2.rst`) routed the top of that RTL, and its slew is mended by an ECO on that routed database, which splits the three nets over the limit by seven buffers and reroutes 74 nets while every other wire is held (run reset-3, record `runs/reset-3.rst`). Since the router's checker does not hold new wires to the corner-to-corner spacing of M2 and M3 against held wiring, the ECO also copies the held M2 and M3 wires near the rerouted nets as routing obstructions, and a check stage runs the router's checker over the rerouted wires with every net regular for the ECO's second pass (run reset-4, record `runs/reset-4.rst`). The top's sign-off on commit db3298f (`--record`) gives SIGNOFF PASS (30 checks). The shard's RTL and netlist are unchanged; its rebuild of run reset-1 gave SIGNOFF PASS (29 checks, with `--record`, commit 83564ae) and equals the committed views. Flat timing, the merged-layout timing in both modes, the insertion check, the SLVT share, the 256x64 search, the floorplan check and the scan shift of both levels passed on the reset-4 build. The committed views of the top are run reset-4's.
 
 Run clean-2 was the last sign-off of both levels on the RTL before commit 49d3693 (SIGNOFF PASS on the shard, 28 checks, and the top, 29 checks).
 
