@@ -111,7 +111,7 @@ Bits     Field
 2:0      Age, in epochs since the entry was written
 =======  ==============================================
 
-A flow matches an entry when the entry is valid and its fingerprint equals the flow's fingerprint. Two flows with the same shard, fingerprint and one shared bucket index are indistinguishable. This is the usual false-positive rate of a fingerprinted table (at most 8 in 65,536 for a lookup of an absent flow). The host table can't tell such flows apart either, so a delete or an insert of one removes the other's host copy, and that flow then misses.
+A flow matches an entry when the entry is valid and its fingerprint equals the flow's fingerprint. Two flows with the same shard, fingerprint and one shared bucket index are indistinguishable. This is the usual false-positive rate of a fingerprinted table (at most 8 in 65,536 for a lookup of an absent flow). Each operation acts on its first match in candidate order alone, and that can be the other flow's entry. A lookup then returns the other's backend, and an insert or delete changes the other's entry. The host table can't tell such flows apart either, so a delete or an insert of one removes the other's host copy, and that flow then misses. Where the rules below give a flow its last written backend, such a flow can also return the other's.
 
 Operations
 ----------

@@ -654,6 +654,52 @@ def case_resets(writer):
     writer.drain()
 
 
+def case_aliases(writer):
+    writer.name("flows that share a fingerprint")
+    shard = 6
+    while True:
+        fp = writer.rng.randrange(1 << 16)
+        if (shard, fp) not in writer.used:
+            break
+
+    # the first flow takes sub-table 0, and the second, whose sub-table 0 bucket is taken, the sub-table 1 bucket
+    # that the first flow also reads
+    first = writer.flow(shard, [60, 61, 62, 63], fp)
+    blocker = writer.flow(shard, [70, 71, 72, 73])
+    second = writer.flow(shard, [70, 61, 82, 83], fp)
+    first_backend, second_backend, new_backend = writer.backend(), writer.backend(), writer.backend()
+    for flow in (first, second, blocker):
+        for sub in range(fm.SUBTABLES):
+            index = fm.index_of(fm.hash_key(flow), sub)
+            if any(fm.entry_valid(entry) for entry in writer.engine.table[shard][sub][index]):
+                raise RuntimeError("alias buckets are not empty")
+    writer.single(fm.INSERT, first, first_backend)
+    writer.single(fm.INSERT, blocker, writer.backend(), pipe=1)
+    writer.single(fm.INSERT, second, second_backend)
+    table = writer.engine.table[shard]
+    if fm.entry_fp(table[0][60][0]) != fp or fm.entry_fp(table[1][61][0]) != fp:
+        raise RuntimeError("aliased flows are not in sub-tables 0 and 1")
+
+    # both entries match the first flow, and only the first match may change
+    results = [
+        writer.single(fm.LOOKUP, first),
+        writer.single(fm.LOOKUP, second, pipe=1),
+        writer.single(fm.INSERT, first, new_backend),
+        writer.single(fm.LOOKUP, second),
+        writer.single(fm.LOOKUP, first, pipe=1),
+        writer.single(fm.DELETE, first),
+        writer.single(fm.LOOKUP, second, pipe=1),
+        writer.single(fm.LOOKUP, first),
+        writer.single(fm.DELETE, first, pipe=1),
+        writer.single(fm.LOOKUP, second),
+    ]
+    expected = [(1, first_backend), (1, second_backend), (1, first_backend), (1, second_backend), (1, new_backend),
+                (1, new_backend), (1, second_backend), (1, second_backend), (1, second_backend), (0, 0)]
+    if [(item.hit, item.backend) for item in results] != expected:
+        raise RuntimeError(f"model disagrees with the first-match rule: {results}")
+    writer.drain()
+
+
 def check_aging(writer):
     # ages saturate at 7, and the oldest candidate goes first once ages differ
     engine = copy.deepcopy(writer.engine)
@@ -690,6 +736,7 @@ def main():
     case_tracker_full(writer)
     case_churn(writer, 300)
     case_resets(writer)
+    case_aliases(writer)
     path = root / "tests" / "cases" / "serial.hex"
     writer.finish(path, "model/gen_cases.py")
     print(f"wrote {len(writer.lines)} lines, {writer.steps} steps to {path}")

@@ -298,12 +298,23 @@ module flow_scoreboard
     if (!written_backend.exists(flow_hash)) note_written(flow_hash, 0, backend);
   endfunction
 
-  // A miss is always allowed, a hit only with the last written backend or one of an unanswered insert
-  function automatic bit written_allows(hash_t flow_hash, logic hit, logic [BACKEND_BITS-1:0] backend);
-    if (!hit || !written_backend.exists(flow_hash)) return 1;
+  function automatic bit written_holds(hash_t flow_hash, logic [BACKEND_BITS-1:0] backend);
     if (!written_deleted[flow_hash] && written_backend[flow_hash] == backend) return 1;
     if (written_maybe.exists(flow_hash))
       foreach (written_maybe[flow_hash][position]) if (written_maybe[flow_hash][position] == backend) return 1;
+    return 0;
+  endfunction
+
+  // A miss is always allowed, a hit only with the last written backend or one of an unanswered insert
+  // A flow with the same shard and fingerprint that shares a bucket index matches the same entries, so a hit may
+  // also give that flow's backend.
+  function automatic bit written_allows(hash_t flow_hash, logic hit, logic [BACKEND_BITS-1:0] backend);
+    if (!hit || !written_backend.exists(flow_hash)) return 1;
+    if (written_holds(flow_hash, backend)) return 1;
+    foreach (written_backend[other])
+      if (other != flow_hash && fp_of(other) == fp_of(flow_hash) && share_bucket(other, flow_hash) &&
+          written_holds(other, backend))
+        return 1;
     return 0;
   endfunction
 
